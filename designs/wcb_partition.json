@@ -1,0 +1,17 @@
+{
+  "top": "wcb_partition",
+  "files": ["rtl/wcb_pkg.sv", "rtl/wcb_clock_gate.sv", "rtl/wcb_sram_data.sv", "rtl/wcb_sram_check.sv", "rtl/wcb_partition.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {"top": "wcb_tb", "instance": "dut.u_part0",
+            "files": ["rtl/wcb_sync.sv", "rtl/wcb_reset_sync.sv", "rtl/wcb_top.sv", "tb/wcb_tb.sv"], "inc": [], "data": [], "seconds": 40,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/interface.rst",
+  "model": "model/wcb_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/wcb_partition/setup.tcl", "sdc": ["constraints/wcb_partition_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["SECDED and Hsiao Codes", "Syndrome Decoding"]}
+}

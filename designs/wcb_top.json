@@ -1,0 +1,19 @@
+{
+  "top": "wcb_top",
+  "files": ["rtl/wcb_pkg.sv", "rtl/wcb_sync.sv", "rtl/wcb_reset_sync.sv", "rtl/wcb_clock_gate.sv",
+            "rtl/wcb_sram_data.sv", "rtl/wcb_sram_check.sv", "rtl/wcb_partition.sv", "rtl/wcb_top.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+             {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {"top": "wcb_tb", "files": ["tb/wcb_tb.sv"], "inc": [], "data": [], "seconds": 40,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/interface.rst",
+  "model": "model/wcb_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/wcb_top/setup.tcl", "sdc": ["constraints/wcb_top_func.sdc"]},
+  "goal": {"figure": "store_bytes_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["SECDED and Hsiao Codes", "Syndrome Decoding"]}
+}
