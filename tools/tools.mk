@@ -1,0 +1,8 @@
+# Tool commands for the project's make rules. Only this folder names the tools.
+
+THREADS ?= 8
+
+SYNTH = gatesyn
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+SIM = poppy sim
+EQUIV = eqcheck
