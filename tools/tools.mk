@@ -6,3 +6,5 @@ SYNTH = gatesyn
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 SIM = poppy sim
 EQUIV = eqcheck
+
+-include tools/synth.mk tools/equiv.mk tools/pnr.mk tools/sim.mk
