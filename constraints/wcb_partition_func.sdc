@@ -1,0 +1,28 @@
+# wcb_partition, functional mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 1111 [get_ports clk]
+
+# Scan shift is off in this mode, so the clock gates pass the functional enable
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] wcb_margins.sdc]
+
+# Spine interface
+#
+# Every input comes from a top register at the spine centre and every output goes
+# to one, over the spine wire alone. The top's share of an input is the register's
+# clock-to-output (70 ps, DFFHQNx2 LVT at SS) plus the longest spine wire (about
+# 390 um from the spine centre to the far end of u_part0's port edge, buffered every
+# 60 um at 95 ps per 100 um at SS, 370 ps), 440 ps, or 460 ps with the late derate.
+# Its share of an output is that wire plus the capture register's setup (15 ps),
+# 400 ps with the derate. The partition keeps the rest of the 1111 ps: 651 ps from
+# its input pins and 711 ps to its output pins, uncertainty included.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set spine_inputs [get_ports {rst_n rnd_* rq_* cfg_* scan_in*}]
+set spine_outputs [get_ports {crd_return* rs_* evt_* scan_out*}]
+set_input_delay {*}$outside -max 460 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 400 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
