@@ -1,0 +1,49 @@
+# Power grid: rails, straps up to the block's top supply layer, SRAM and partition grids
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cells
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layers
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+foreach strap $grid_straps {
+  lassign $strap layer width pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core -layers {M1 M2}
+set lower M2
+foreach strap $grid_straps {
+  set layer [lindex $strap 0]
+  set cut_pitch [dict get $grid_cut_pitch $lower-$layer]
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid core -layers [list $lower $layer]
+  } else {
+    add_pdn_connect -grid core -layers [list $lower $layer] -cut_pitch $cut_pitch
+  }
+  set lower $layer
+}
+
+# SRAMs: their supply pins are M4 bars, so the M5 straps run on over them.
+if {[llength $sram_masters] > 0} {
+  define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
+    -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+  foreach strap $grid_straps {
+    lassign $strap layer width pitch offset
+    if {$layer eq "M5"} {
+      add_pdn_stripe -grid sram -layer M5 -width $width -pitch $pitch -offset $offset
+    }
+  }
+  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
+}
+
+# Hardened partitions: their M6 straps are pins, which the top's M7 straps cross.
+if {[llength $block_masters] > 0} {
+  define_pdn_grid -name partition -macro -cells $block_masters -voltage_domains CORE
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch [dict get $grid_cut_pitch M6-M7]
+}
+
+pdngen

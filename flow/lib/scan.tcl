@@ -1,0 +1,170 @@
+# Scan: flop swap after the floorplan, chains stitched by location after the first placement
+
+proc scan_excluded {name} {
+  foreach pattern $::scan_exclude {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+proc scan_enable_net {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $::scan_enable_port]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "scan enable port $::scan_enable_port has no net" }
+  return [$port getNet]
+}
+
+# The scan flop has more pins than the plain one, which swapMaster refuses, so the flop
+# is made anew under its old name with D, CLK and QN on their old nets.
+proc swap_flop {inst master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [[$iterm getMTerm] getName] $net }
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $master $name]
+  foreach {pin net} $nets { [$flop findITerm $pin] connect $net }
+  return $flop
+}
+
+# Every plain flop takes the scan flop of its drive and Vt, unless it is a synchronizer stage.
+proc scan_swap_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [scan_enable_net]
+  set swapped 0
+  set kept {}
+  set other {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set scan_master [kit_scan_flop $master]
+    if {$scan_master eq ""} {
+      set kind [$inst getMaster]
+      if {[$kind isSequential] && ![$kind isBlock] && ![string match ICG* $master]} {
+        lappend other "[$inst getName] ($master)"
+      }
+      continue
+    }
+    if {[scan_excluded [$inst getName]]} {
+      lappend kept [$inst getName]
+      continue
+    }
+    set new [$db findMaster $scan_master]
+    if {$new eq "NULL"} { error "no scan flop $scan_master for [$inst getName]" }
+    set flop [swap_flop $inst $new]
+    [$flop findITerm SE] connect $enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped, [llength $kept] synchronizer flops kept out"
+  foreach name $kept { puts "scan: kept out $name" }
+  foreach name $other { puts "scan: not a scan candidate $name" }
+  return $swapped
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+  }
+  return $flops
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split the flops into chains of equal length. Each chain takes two bands of equal count,
+# going east in the lower band and back west in the upper one, so that it starts and ends
+# at the west edge, where the test ports are.
+proc scan_order {flops chain_count} {
+  set by_height [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[inst_centre $inst] }]]
+  set bands [expr {2 * $chain_count}]
+  set total [llength $by_height]
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order {}
+    foreach band [list [expr {2 * $chain}] [expr {2 * $chain + 1}]] {
+      set first [expr {$band * $total / $bands}]
+      set last [expr {($band + 1) * $total / $bands - 1}]
+      set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
+      foreach entry [lsort -integer -index 1 $direction [lrange $by_height $first $last]] {
+        lappend order [lindex $entry 0]
+      }
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_${pin}_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Disconnects a port that the RTL ties low and removes the tie cell if nothing else uses it.
+proc free_tied_port {port} {
+  set net [$port getNet]
+  if {$net eq "NULL"} { return }
+  $port disconnect
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# A chain runs from the net of its scan-in port through each flop's SI and QN to its end,
+# which is an output port or the scan-in pin of a hardened block.
+proc scan_stitch {scan_in end flops} {
+  set block [ord::get_db_block]
+  set in_port [$block findBTerm $scan_in]
+  set net [$in_port getNet]
+  if {$net eq "NULL"} { error "scan input $scan_in has no net" }
+
+  if {[lindex $end 0] eq "port"} {
+    set out_port [$block findBTerm [lindex $end 1]]
+    free_tied_port $out_port
+  } else {
+    lassign [split [lindex $end 1] /] inst_name pin_name
+    set end_pin [[$block findInst $inst_name] findITerm $pin_name]
+    $end_pin disconnect
+  }
+
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set net [output_net $flop QN]
+  }
+
+  if {[lindex $end 0] eq "port"} {
+    $out_port connect $net
+  } else {
+    $end_pin connect $net
+  }
+}
+
+proc scan_write_chains {file chains} {
+  set out [open $file w]
+  set index 0
+  foreach chain $chains {
+    lassign $chain scan_in end flops
+    puts $out "chain $index $scan_in -> $end [llength $flops]"
+    foreach flop $flops { puts $out "  [$flop getName]" }
+    incr index
+  }
+  close $out
+}
