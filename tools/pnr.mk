@@ -1,0 +1,76 @@
+# Layout stages with laypnr: make floorplan-partition, place-partition, abstract-partition,
+# floorplan-top, place-top
+#
+# Each stage reads the database that the stage before it saved and saves its own in
+# $(PNR_BUILD)/DESIGN/STAGE/. A stage is redone only when the content of its inputs
+# changes: its inputs.md5 is rewritten only then, and the stage depends on that file.
+
+PNR_BUILD ?= $(BUILD)
+PART_NETLIST ?= $(BUILD)/wcb_partition/synth/synth.v
+TOP_NETLIST ?= $(BUILD)/wcb_top/synth/synth.v
+PART_SDC ?= constraints/wcb_partition_func.sdc constraints/wcb_margins.sdc
+TOP_SDC ?= constraints/wcb_top_func.sdc constraints/wcb_top_crossings.sdc constraints/wcb_margins.sdc
+PART_CORNERS = SS TT FF
+
+P := $(PNR_BUILD)/wcb_partition
+T := $(PNR_BUILD)/wcb_top
+FLOW_COMMON = flow/lib/common.tcl flow/lib/kit.tcl flow/lib/scan.tcl
+PART_SETUP = $(FLOW_COMMON) flow/wcb_partition/setup.tcl
+TOP_SETUP = $(FLOW_COMMON) flow/wcb_top/setup.tcl
+
+.PHONY: floorplan-partition place-partition abstract-partition floorplan-top place-top pnr-force
+floorplan-partition: $(P)/floorplan/floorplan.odb
+place-partition: $(P)/place/place.odb
+abstract-partition: $(P)/abstract/wcb_partition.lef $(foreach c,$(PART_CORNERS),$(P)/abstract/wcb_partition_$(c).lib)
+floorplan-top: $(T)/floorplan/floorplan.odb
+place-top: $(T)/place/place.odb
+pnr-force:
+
+# $(call pnr_inputs,FILES): rewrites the target only when the content of FILES changes
+define pnr_inputs
+@mkdir -p $(@D)
+@md5sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call pnr_stage,DESIGN,STAGE,NETLIST,SDC[,CORNERS]): one laypnr session; the first
+# SDC is the one read, the others are only inputs that it sources
+define pnr_stage
+@mkdir -p $(@D)
+FLOW_DESIGN=$(1) FLOW_BUILD=$(PNR_BUILD) FLOW_NETLIST=$(3) FLOW_SDC=$(firstword $(4)) \
+  $(if $(5),FLOW_CORNERS="$(5)") \
+  $(PNR) -log $(@D)/$(2)$(if $(5),_$(5)).log flow/lib/$(2).tcl > /dev/null 2>&1 \
+  || { tail -30 $(@D)/$(2)$(if $(5),_$(5)).log; rm -f $@; exit 1; }
+endef
+
+# partition
+$(P)/floorplan/inputs.md5: $(PART_NETLIST) pnr-force
+	$(call pnr_inputs,$(PART_NETLIST) $(PART_SDC) $(PART_SETUP) flow/lib/floorplan.tcl flow/lib/power_grid.tcl flow/wcb_partition/floorplan.tcl)
+$(P)/floorplan/floorplan.odb: $(P)/floorplan/inputs.md5
+	$(call pnr_stage,wcb_partition,floorplan,$(PART_NETLIST),$(PART_SDC))
+
+$(P)/place/inputs.md5: $(P)/floorplan/floorplan.odb pnr-force
+	$(call pnr_inputs,$< $(PART_SDC) $(PART_SETUP) flow/lib/place.tcl)
+$(P)/place/place.odb: $(P)/place/inputs.md5
+	$(call pnr_stage,wcb_partition,place,$(PART_NETLIST),$(PART_SDC))
+
+# Abstract and one timing view a corner, each view in a session of its own, so that
+# no view takes another corner's delays.
+ABSTRACT_SOURCE ?= place
+export ABSTRACT_SOURCE
+$(P)/abstract/inputs.md5: $(P)/$(ABSTRACT_SOURCE)/$(ABSTRACT_SOURCE).odb pnr-force
+	$(call pnr_inputs,$< $(PART_SDC) $(PART_SETUP) flow/lib/abstract.tcl)
+$(P)/abstract/wcb_partition.lef: $(P)/abstract/inputs.md5
+	$(call pnr_stage,wcb_partition,abstract,$(PART_NETLIST),$(PART_SDC),SS)
+$(P)/abstract/wcb_partition_%.lib: $(P)/abstract/inputs.md5 $(P)/abstract/wcb_partition.lef
+	$(call pnr_stage,wcb_partition,abstract,$(PART_NETLIST),$(PART_SDC),$*)
+
+# top
+$(T)/floorplan/inputs.md5: $(TOP_NETLIST) $(P)/abstract/wcb_partition.lef $(P)/abstract/wcb_partition_SS.lib pnr-force
+	$(call pnr_inputs,$(TOP_NETLIST) $(P)/abstract/wcb_partition.lef $(P)/abstract/wcb_partition_SS.lib $(TOP_SDC) $(TOP_SETUP) flow/lib/floorplan.tcl flow/lib/power_grid.tcl flow/wcb_top/floorplan.tcl)
+$(T)/floorplan/floorplan.odb: $(T)/floorplan/inputs.md5
+	$(call pnr_stage,wcb_top,floorplan,$(TOP_NETLIST),$(TOP_SDC))
+
+$(T)/place/inputs.md5: $(T)/floorplan/floorplan.odb pnr-force
+	$(call pnr_inputs,$< $(TOP_SDC) $(TOP_SETUP) flow/lib/place.tcl)
+$(T)/place/place.odb: $(T)/place/inputs.md5
+	$(call pnr_stage,wcb_top,place,$(TOP_NETLIST),$(TOP_SDC))
