@@ -1,0 +1,549 @@
+==========================
+Mahanadi-WCB specification
+==========================
+
+Mahanadi-WCB is the shared-memory store buffer of one GPU shader core. It
+takes one warp store per cycle from the load/store unit, splits it into rounds
+of at most one row per bank, merges the rounds into combining buffers and
+writes whole rows into sixteen SEC-DED protected banks. A read port returns
+corrected rows, merged with any bytes still waiting in the buffers, to the
+gather unit. A register ring on its own clock carries configuration and error
+counts. The GPU has twelve shader cores and one block in each.
+
+The clock follows from bandwidth. Compute kernels need 115 GB/s of stores per
+core, and a unit-stride warp of 32 words is 128 bytes, so one warp a cycle at
+900 MHz gives 115 GB/s. The block is built in ASAP7 as a top level,
+``wcb_top``, holding eight hardened copies of one partition,
+``wcb_partition``.
+
+What is seen at the ports and registers, with every rule that verification
+needs, is in the interface specification. This document explains how the
+block is built and placed.
+
+
+Address map
+===========
+
+A lane's 13-bit word address ``a`` selects half ``a[0]``, bank ``a[4:1]`` and
+row ``a[12:5]``. A row is 8 bytes and a half-row one 32-bit word, so each bank
+holds 256 rows of 8 bytes and the 16 banks hold 32 KB. Partition p holds banks
+2p and 2p+1. We put the bank in the low address bits so that a unit-stride
+warp aligned to 32 words writes exactly one full row in every bank, which is
+the case the throughput target is about. Byte placement within the row is
+given in the interface specification, section Addresses and bytes.
+
+
+Levels and sizes
+================
+
+===========  =================  ======  ==================================  ============================================
+Level        Module             Copies  Planned cells                       Macros
+===========  =================  ======  ==================================  ============================================
+top          ``wcb_top``        1       12,000 of its own by estimate,      8 partitions
+                                        20,000 to 25,000 by register tally
+partition    ``wcb_partition``  8       22,000 each by estimate             2 ``fakeram_256x64``, 2 ``fakeram7_256x32``
+===========  =================  ======  ==================================  ============================================
+
+The estimates give about 188,000 placed cells and 32 SRAMs. The top's
+estimate is low. Its registers alone come to about 10,800 cells (store port
+and skid 3,200, intake up to 2,600, round register up to 2,300, read path
+2,400, ring 300), and the 496 lane-pair comparators of the intake add their
+share, which gives 20,000 to 25,000 cells before spine repeaters. The top saves
+flops by leaving lane data in the skid head instead of copying it into the
+intake register.
+
+The sizing parameter is ``COMBINE_DEPTH``, the combining entries per bank,
+with a range of 8 to 16 and a value of 8 in this build. Its floor of 8 comes
+from the credit loop (section Credit loop). It sets most of the partition's
+area, about 1,500 flops at 8.
+
+Neither level is padded or cut to meet an estimate. The first synthesis sets
+the planned size of both levels.
+
+Planned sizes from the first synthesis
+--------------------------------------
+
+.. note::
+
+   The first synthesis has not run yet. Its figures are recorded in runs/.
+
+
+Write path
+==========
+
+===========  ====================  ==================================================================
+Edge         Where                 Work
+===========  ====================  ==================================================================
+0            top, west edge        store port register, two-entry skid so that ``st_ready`` is a register
+1            top                   intake: decode, pending mask, same-bank and same-row matrices for
+                                   the 496 lane pairs, round count
+2            top, spine centre     round picker, pending mask update, round register
+3            partition             round input register
+4            partition             four lane selects, one per local bank and half, highest lane wins
+5            partition             combining buffer merge or allocate
+6            partition             drain choice, merge with read-modify-write data, Hsiao encode
+7            partition             SRAM write
+===========  ====================  ==================================================================
+
+Edges count from the one that accepts the warp. A full-row round of a
+single-round warp through an idle bank is written at edge 7, inside the
+requirement of 10.
+
+Round picker
+------------
+
+The picker holds one warp. Per bank, the lowest pending lane wins, and every
+pending lane of that warp in the same row and bank goes with it. The pair
+matrices from the intake make this cheap. With the same-row matrix
+registered, the grant of a lane is two 32-input AND-OR levels over the pending
+mask and the bank's registered credit bit. The pending-mask update closes the
+loop in the same cycle because each round depends on the last. The loop is
+about 1,200 ps at SS in RVT against 1,081 ps after setup uncertainty, so it is
+built from LVT and SLVT cells.
+
+A warp retires when its pending mask is empty. The retire signal loads the
+next warp and fans out to about 3,000 register enables across 320 um, so it
+cannot come from the grant. It comes from the round count that the intake
+computes (the most distinct rows in any bank) and from the registered credit
+state. ``st_ready`` falls while the warp in the picker has more than one
+round left.
+
+Write latency terms
+-------------------
+
+The base of 7 edges grows only by what the requirements order ahead of a
+round. Each term of the bound in the interface specification, section Write
+latency, has one cause:
+
+* ``j - 1``, because a warp with k rows in a bank takes k picker cycles, so
+  no fixed bound from acceptance can hold for k above 4.
+* ``R_earlier``, because warps already taken wait while the picker works
+  through an earlier multi-round warp. A warp taken one edge after an 8-round
+  warp is written 14 cycles after acceptance.
+* ``W_credit``, because a round to a bank whose entries are all allocated
+  waits at the picker for a drain.
+* ``N_reads``, because read-port reads go ahead of row writes, one cycle per
+  read, including reads that delayed full entries queued ahead.
+* ``D_rmw``, because a round that merges into an entry already draining by
+  read-modify-write is written with or after that write, up to 2 cycles later.
+
+The write-latency check recomputes each term from the testbench's record and
+holds every full-row write to its bound, and separately holds rounds with
+every term at 0 to exactly 7.
+
+
+Credit loop
+===========
+
+The picker holds one credit per combining entry of each bank, and a round
+takes one in each bank it writes. The partition returns one credit for each
+round that does not allocate an entry and one for each entry that becomes
+free, on ``crd_return``. A write that leaves its entry allocated returns
+nothing. This accounting keeps the sum of credits, rounds and returns in
+flight and allocated entries equal to ``COMBINE_DEPTH`` at every edge, which
+both an RTL assertion and the testbench check.
+
+For a full-row stream into one bank, a credit is taken at edge 2, the entry is
+allocated at edge 5 and freed by the write at edge 7, where the return is
+registered. The top counts it at edge 8 into the registered credit bit that
+the grant uses at edge 9. The same credit is therefore used once every 7
+cycles, and streaming one round a cycle needs 7 credits a bank. With D
+credits a bank streams min(1, D/7) rounds a cycle. A depth of 6 caps the
+block at 6/7 of 128, about 110 bytes a cycle. A depth of 7 just reaches 128
+bytes with no slack, and 8 leaves one credit spare to absorb a write that a
+read has delayed. ``COMBINE_DEPTH`` is therefore at least 8, and no register
+may be added to the loop without raising it by one. The workload run measures
+the result as ``store_bytes_per_cycle``.
+
+
+Combining buffer and bank port
+==============================
+
+Each entry holds a row number, 64 data bits, 8 byte-valid bits, 8
+merged-since-capture bits, an idle counter and a state (free, open or
+draining). A round looks its row up by row number, merges into the entry of
+that row if there is one, and otherwise allocates a free entry, which the
+credit guarantees.
+
+Each cycle the bank's single SRAM port does one of three things, in this
+priority:
+
+1. a read-port read,
+2. the write of a draining entry, a full entry first and full entries in the
+   order in which they became full, then the write half of a
+   read-modify-write,
+3. the read half of a read-modify-write.
+
+At most one read-modify-write is in flight per bank. A full entry is written
+directly. A partial entry drains by read-modify-write when the bank's free
+entries fall to the drain threshold or when it has had no merge for 16 cycles.
+The row and its check byte are read, corrected, laid under the entry's bytes,
+encoded and written. A read-modify-write always corrects. When its read is
+uncorrectable and the entry does not hold all 8 bytes, the row is written with
+check bits 0 and 1 inverted, so later reads still report it uncorrectable, and
+the event is reported.
+
+Rounds that reach a draining entry keep merging and set the merged bits of
+their bytes. The write data are captured from the entry one cycle before the
+write edge, which clears the merged bits. At the write edge the entry frees if
+no merged bit is set, and otherwise stays open with only the merged bytes
+valid. Without these bits a round that merges between capture and write is
+lost.
+
+Reads win every cycle, so a gather unit that reads a bank every cycle stalls
+that bank's drains and, once its credits are gone, the store port. These rules,
+the read lookup and the credit returns are the block's ordering protocol. They
+are model-checked in Murphi, in a bank pipeline model and a message model, at
+one bank with the fewest entries and rows at which rounds, reads and drains
+collide.
+
+
+Read path
+=========
+
+======  ====================  =============================================================
+Edge    Where                 Work
+======  ====================  =============================================================
+0       top, east edge        request register
+1       top, spine centre     repeater register
+2       partition             request register, drives the SRAM address, looks up the buffer
+3       partition             SRAM read, entry data and valid bytes captured
+4       partition             read data and syndrome registered
+5       partition             correction, merge with the captured entry bytes
+6       partition             response register
+7       top, spine centre     repeater register
+8       top, east edge        output register
+======  ====================  =============================================================
+
+The latency is 8 cycles for every read, inside the requirement of 10. The
+spine repeaters can go if placed timing allows, and the interface
+specification then states the shorter latency.
+
+The read looks up the combining buffer in the cycle in which it drives the
+SRAM address, and carries the entry's data and valid bytes to the merge. An
+entry leaves only at its own write edge, and the read owns the port at its
+read edge, so the read returns exactly the rounds merged before its SRAM read.
+Inside the block this rule is exact. A read taken at edge a sees the rounds
+that the picker issued at edge a-1 or earlier and no others. At the ports
+the picker edge is hidden, which is why the interface specification gives
+the visibility rules and the ``st_idle`` output instead.
+
+The SRAM's read data are valid only in the cycle after a read with ``ce_in``
+high, because the kit's model drives X otherwise, so they are registered
+then.
+
+
+ECC
+===
+
+The code is the balanced Hsiao (72,64) code of "SECDED and Hsiao Codes",
+section "Choosing the Columns", with the column order given in the interface
+specification, section ECC. Each check bit covers 26 data bits. Data go to the
+256x64 macro and the check byte to bits 7:0 of the 256x32, the narrowest
+macro at that depth, whose bits 31:8 are written 0 and not read. The encoder
+sits in the drain stage. One decoder per bank serves both the read port and
+read-modify-write reads.
+
+The kit's SRAM models OR each write into the old row, so every simulation uses
+the project's own models of both macros. They overwrite, keep the kit's
+read-during-write and ``ce_in`` behaviour, start with pseudo-random contents,
+and are named as the macros' models in sign-off. Random start contents are
+what real SRAM gives at power-up, and they are why the block has a clear
+sequence.
+
+
+Clocks, resets and modes
+========================
+
+=============  ============  ========================  ================================
+Clock          Port          Period                    Used by
+=============  ============  ========================  ================================
+``clk``        ``clk``       1.111 ns (900 MHz)        everything but the ring node
+``ring_clk``   ``ring_clk``  10 ns, asynchronous       ring node and ring registers
+=============  ============  ========================  ================================
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
+clocks run at 10 ns. Setup is timed at SS (0.63 V, 100 C) with 30 ps of
+uncertainty and hold at SS and FF with 10 ps.
+
+Resets
+------
+
+``rst_n`` goes into a two-flop synchronizer with asynchronous assertion
+(``rst_sync_n``) and then through two more plain flops (``core_rst_n``).
+``core_rst_n`` drives every synchronous reset in the top, and one more
+register in the spine gives the partitions their ``rst_n``. ``rst_sync_n``
+is used only to force the ready outputs low. Each ready output is its ready
+register ANDed with ``rst_sync_n``, and the ready registers are cleared by
+``core_rst_n``. The ring domain is built the same way from ``ring_rst_n``.
+
+We added the two plain flops because a reset asserted asynchronously can leave
+the synchronizer's output metastable for a cycle. Fed straight to synchronous
+resets and to the partitions' copy, that could corrupt a bank write. Ready
+outputs fall at once, so a ready never stays high through the first edge of a
+reset, and they stay low until the synchronous reset has ended everywhere.
+The path from each reset port to its ready port gets a bounded
+``set_max_delay`` with its reason. Every other register has a synchronous
+reset or none, because ASAP7's scan flops have no reset pin.
+
+Crossings
+---------
+
+CONTROL and INJECT live in the ring domain and reach the core through
+two-flop synchronizers, as quasi-static values. An arm is a toggle that is
+synchronized into ``clk`` and turned into a one-cycle pulse, one stage behind
+the fields, so the fields are settled when the pulse arrives. Core-domain
+registers (CLEAR and the counts) are reached by a request and acknowledge
+toggle pair through synchronizers. The core side keeps answering during a
+core reset, so the ring never waits on a core that is in reset. Synchronizers,
+reset synchronizers, clock gates and the macros sit behind wrappers
+(``wcb_sync``, ``wcb_reset_sync``, ``wcb_clock_gate``, ``wcb_sram_data``,
+``wcb_sram_check``).
+
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is a 2:1 rectangle of 150 by 75 um at 48% utilization. The size
+comes from the cell estimate and the macros:
+
+=====================================  ============  ==========
+Item                                   Count         Area (um2)
+=====================================  ============  ==========
+standard cells at about 0.15 um2 each  22,000        3,300
+``fakeram_256x64``, 16.72 x 42 um      2             1,404
+``fakeram7_256x32``, 8.36 x 42 um      2             702
+total                                                5,406
+at 48% utilization                                   11,260
+=====================================  ============  ==========
+
+The average cell area comes from the kit's LEF with about 4,000 scan flops
+(0.36 um2 each) and the rest mostly small gates (a two-input NAND is 0.06
+um2). 150 by 75 um is 11,250 um2. The first synthesis will set the final
+size at the same utilization.
+
+The south edge, in the partition's own frame, faces the spine and carries
+every port but the test ports, which sit on the west edge. Counting from the
+port table of the interface specification:
+
+========================================  ====
+South edge pins                           Pins
+========================================  ====
+round (rnd_valid, sel, row, data, mask)   1297
+read request and response                 152
+error events                              36
+configuration                             23
+credits                                   4
+clk, rst_n                                2
+total                                     1514
+========================================  ====
+
+A horizontal edge takes pins on vertical layers. M3 has a 36 nm pitch and M5
+48 nm, so the 150 um edge has 4,166 M3 tracks and 3,125 M5 tracks. At
+two-track spacing that gives 2,083 and 1,562 slots, 3,645 in all, and the
+1,514 pins use 41% of them. M5 alone would be 97% full. The round bus is
+spread along the whole edge in lane order, with both layers interleaved, and
+the read, event and credit pins of local bank 0 sit among them in the west
+half and those of bank 1 in the east half. The nine test pins go on M4 on the
+west edge.
+
+Above the pin band lies a band of input registers, then the four lane selects
+(bank 0 on the west half, bank 1 on the east), then the combining buffers,
+codecs and bank control. The macros stand along the north edge, 2 um inside
+the die, bank 0's pair in the north-west corner and bank 1's in the
+north-east. The fakeram pins are on the left edge on M4, so bank 1's macros
+are placed in R0 and bank 0's in MY, which keeps the pins horizontal and turns
+each pin edge towards the centre. From the west edge:
+
+==============================  ==============  ============
+Object                          x (um)          Note
+==============================  ==============  ============
+``fakeram7_256x32``, bank 0     2.0 to 10.4     MY
+pin channel                     10.4 to 15.4    5 um
+``fakeram_256x64``, bank 0      15.4 to 32.1    MY
+pin channel                     32.1 to 37.1    5 um
+logic                           37.1 to 112.9   75.8 um wide
+pin channel                     112.9 to 117.9  5 um
+``fakeram_256x64``, bank 1      117.9 to 134.6  R0
+pin channel                     134.6 to 139.6  5 um
+``fakeram7_256x32``, bank 1     139.6 to 148.0  R0
+==============================  ==============  ============
+
+All four macros span y = 31 to 73 um, leaving a 31 um band along the south
+edge for the pin registers and lane selects. The data macro, with 139 signal
+pins, faces the open logic area, and the check macro, with 75, faces the back
+of the data macro across its own channel. The 5 um channels hold pin access
+and the hold buffers, about 35 ps of padding on each SRAM input. Signals use
+M1 to M6.
+
+Top
+---
+
+The top is a 2:1 rectangle of 640 by 320 um. ``u_part0`` to ``u_part3``
+stand west to east above the spine in R0, and ``u_part4`` to ``u_part7``
+below it in MX, so every partition's port edge faces the spine.
+
+=============================================  ===============================
+Dimension                                      Derivation
+=============================================  ===============================
+width 640 um                                   8 + 4 x 150 + 3 x 8 + 8
+height 320 um                                  5 + 75 + 160 + 75 + 5
+channels between partitions 8 um               requirement at most 10 um
+spine 160 um                                   what the 2:1 shape leaves
+=============================================  ===============================
+
+The 8 um margins at the west and east edges hold the store and read pin
+stubs and their buffers. The store registers sit at the west edge, the intake
+between them and the centre, the picker and round register at the centre, the
+read registers at the east edge, and the ring node under the north-centre
+channel. The top's own cells, about 3,750 um2 at the register tally, fill
+only a few percent of the spine, so its height is set by wiring, not cells.
+
+The busiest cut is just west of the centre, where the intake's outputs, the
+round bus to the western partitions and their read responses cross. About
+5,100 wires cross there. The 160 um spine has 3,333 M4 tracks and 2,500 M6
+tracks, and about a quarter of its 4,444 M2 tracks are free of cell rails and
+local wiring, about 6,900 horizontal tracks in all, so the cut is about 74%
+full. The first global route of the top measures this before the picker's
+place is settled. Signals use up to M7, which also crosses the partitions, and
+M8 and M9 carry the power mesh.
+
+======================  ======  ======  ==========================  ==========
+Top edge                Pins    Layers  Span                        Slots used
+======================  ======  ======  ==========================  ==========
+west, store             1,603   M4, M6  the spine's 160 um          55%
+east, read              1,217   M4, M6  the spine's 160 um          42%
+north, ring and clocks  104     M7      40 um about the channel     33%
+south, test             19      M7      the south-centre channel    31%
+======================  ======  ======  ==========================  ==========
+
+The slot counts use two-track spacing as in the partition (M4 48 nm, M6 and
+M7 64 nm pitch).
+
+
+Clock tree
+==========
+
+``clk`` enters at the north-centre channel and runs down it to a root at the
+spine centre. The top's tree spreads from there along the spine to its
+registers and to the eight partition clock pins. Each partition builds its
+own tree from its pin at the middle of its south edge, and the top balances
+its registers against the partitions' insertion delays, read from their
+timing views, so a top register and the partition register it talks to see
+the same edge. Boundary paths are register to register with one wire between
+them, which keeps the budget at each boundary simple.
+
+``ring_clk`` has a small tree of its own around the ring node, about 300
+sinks. Clock gates sit behind the ``wcb_clock_gate`` wrapper around
+``ICGx1_ASAP7_75t_R`` with the test enable on ``scan_en``. They gate the
+combining entries, which change only on allocate and merge, and the
+valid-qualified pipeline registers.
+
+
+Power
+=====
+
+The static IR-drop limit of 2% per rail is shared between the levels, because
+their drops add. The partition gets 0.5%, fed at its M6 pins, and the top
+1.5%, fed at the bumps. The SRAMs count at 6 mW per ``fakeram_256x64`` and 3.5
+mW per ``fakeram7_256x32``, 19 mW per partition and 152 mW for the block.
+Logic power comes from the workload run's activity. For the grid we assume
+about 30 mW per partition, an estimate.
+
+In the partition, M1 and M2 carry the cell rails, M5 straps run vertically
+and M6 straps horizontally across the whole partition, and the M6 straps are
+its supply pins. The macros' own supply is on M4 stripes across their full
+width, which the M5 straps pick up where they cross them. At the top, M8 and
+M9 form the mesh, fed from bump points on M9. Via stacks through M7 land on
+the partitions' M6 pins, and the spine has its own M5 and M6 straps under the
+mesh. Strap pitches are set at the first static IR analysis of each level and
+recorded in runs/.
+
+
+Scan
+====
+
+Scan is full. Flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement. A partition has 4
+chains of about 1,000 flops each. The top has 8 core chains and one ring
+chain. Core chain k runs through the top's own segment k and then through
+partition k's four chains, so it holds about 1,300 top flops and 4,000
+partition flops, about 53 us per load at the 100 MHz shift clock. The ring
+chain holds the ring-domain flops alone, so no chain crosses clocks.
+
+
+Vt flavours
+===========
+
+Cells come in LVT, RVT and SLVT. RVT is the default, LVT is used where timing
+needs it, and SLVT is held to at most 28% of the cells at each level. The
+picker loop and the read path's correction are built from LVT and SLVT. Timing
+repair picks flavours on the failing paths only, and the share is counted at
+each level after repair.
+
+
+Kit update
+==========
+
+After first sign-off the library group releases an announced update. It bans
+``XOR2xp5``, ``XNOR2xp5`` and ``MAJIxp5`` in all three flavours after a yield
+finding, and raises M2 to M4 wire capacitance by 10%. A script derives the
+updated kit from the installed one outside the repository: Liberty without the
+banned cells, cell LEF without them, and the changed RC rules.
+
+We take it by ECO on the frozen routed databases, partition first, since the
+top reads the partition's new views. Each banned instance is replaced by the
+smallest allowed cell of its function (``XOR2x2`` and ``XNOR2x2`` are smaller
+than the x1 cells, and ``MAJIxp5`` becomes ``MAJx2`` and an inverter), placed
+incrementally, and timing is closed again with the new capacitance. The codecs
+and the pair comparators hold most of these cells, so we expect, by estimate,
+thousands at the top and hundreds per partition. The frozen RTL and scripts stay as they
+are. The ECO has its own sign-off configuration per level with the same
+limits, a frozen table and its own targets, and its databases must hold no
+banned instance.
+
+
+Verification
+============
+
+The interface specification and a Python reference model come before the
+RTL. The self-checking testbench drives the top level from the interface
+specification. Every run starts from random SRAM contents, runs a clear,
+compares every response with the reference model's allowed values, and checks
+the credit equality at every edge.
+
+=================  ================================================================
+Run                What it checks
+=================  ================================================================
+workload           unit-stride warps with reads at a steady rate, measures
+                   ``store_bytes_per_cycle`` (at least 128) and the read latency,
+                   and gives the activity for power
+random             random warps, masks and reads, overwrites of written rows
+conflicts          lanes on one byte, highest lane wins
+multirow           warps with k rows in a bank, k picker cycles, waits behind them
+partial_rmw        partial rows drained by threshold and by idle time, merges
+                   during a read-modify-write
+read_race          reads of just-stored rows every cycle, visibility and ``st_idle``
+back_to_back       back-to-back warps on the same rows, full and partial
+fill_later         partial rows filled by later warps, credit returns
+errors             single and double injection, flags, correction enable, marking
+                   of rows by read-modify-write, reads before and after the clear
+ring_counters      packets that pass and that are performed, every register, counts
+                   and LAST_ERROR against the injected positions, ring access
+                   during a core reset
+resets             each reset alone at a random phase in mid-traffic, no handshake
+                   in reset, an access in the first cycle after each reset ends
+=================  ================================================================
+
+Our own scripts cover the rest. The write-latency check holds every full-row
+write to its bound. The floorplan check holds the placed design to
+utilization, keep-outs, pin sides and layers, macro orientation, chains and
+routing layers. The first global route of the top measures the spine's track
+use. The first synthesis records the cell count of each level in runs/. The
+Murphi bank pipeline model follows one bank cycle by cycle with the tables
+above, and the Murphi message model covers rounds, credit returns and reads
+between the picker and a bank. Each counterexample they give becomes a
+testbench case.
