@@ -163,19 +163,23 @@ module wcb_read_merge (
     merge_data <= merged;
   end
 
-  // Error report, from either kind of read
-  logic event_found;
-  logic event_clk;
+  // Error found by either kind of read
+  logic       event_found;
+  logic       merge_event;
+  logic       merge_event_uncorr;
+  logic [7:0] merge_event_row;
+  logic [7:0] merge_syndrome;
+  logic       event_clk;
 
   assign event_found = (syndrome_port | syndrome_rmw) & |syndrome_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evt_valid <= 1'b0;
-      evt_uncorr <= 1'b0;
+      merge_event <= 1'b0;
+      merge_event_uncorr <= 1'b0;
     end else begin
-      evt_valid <= event_found;
-      evt_uncorr <= event_found & uncorrectable;
+      merge_event <= event_found;
+      merge_event_uncorr <= event_found & uncorrectable;
     end
   end
 
@@ -187,22 +191,28 @@ module wcb_read_merge (
   );
 
   always_ff @(posedge event_clk) begin
-    evt_row <= syndrome_row;
-    evt_syndrome <= syndrome_value;
+    merge_event_row <= syndrome_row;
+    merge_syndrome <= syndrome_value;
   end
 
-  // Response register at the pin edge; the extra stage carries the word from the macros
+  // Response and error report at the pin edge, one stage after the merge so that the
+  // word can travel from the macros to the pins. An event leaves with its read's response.
   logic response_clk;
+  logic report_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rs_valid <= 1'b0;
       rs_corr <= 1'b0;
       rs_uncorr <= 1'b0;
+      evt_valid <= 1'b0;
+      evt_uncorr <= 1'b0;
     end else begin
       rs_valid <= merge_valid;
       rs_corr <= merge_corr;
       rs_uncorr <= merge_uncorr;
+      evt_valid <= merge_event;
+      evt_uncorr <= merge_event_uncorr;
     end
   end
 
@@ -215,6 +225,18 @@ module wcb_read_merge (
 
   always_ff @(posedge response_clk) begin
     rs_data <= merge_data;
+  end
+
+  wcb_clock_gate u_report_gate (
+    .clk(clk),
+    .enable(merge_event),
+    .scan_en(scan_en),
+    .gated_clk(report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    evt_row <= merge_event_row;
+    evt_syndrome <= merge_syndrome;
   end
 
 endmodule
