@@ -1,8 +1,8 @@
-// Single SRAM port of one bank: read-port read, drain write, read-modify-write read.
-// The read request register owns the port whenever it is valid. A drain write goes from the write
-// register when no read is pending, and a read-modify-write read only when the write register is
-// empty as well. Only one read-modify-write is tracked, from its start through the read, the
-// corrected word held here, and its capture into the write register.
+// Single SRAM port of one bank. Each cycle the port does at most one of, in this order: the
+// read-port read, the write of a full entry, the write of a read-modify-write, the read of a
+// read-modify-write. Full entries and the read-modify-write have write registers of their own,
+// so a full entry never waits behind a partial one. Only one read-modify-write is tracked, from
+// its start through the read and the merge with its entry to its write.
 module wcb_bank_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,19 +16,21 @@ module wcb_bank_port (
   input  logic        inject_arm,
   input  logic [71:0] inject_flip,
 
-  input  logic        capture,
-  input  logic        capture_rmw,
-  input  logic [7:0]  capture_row,
-  input  logic [63:0] capture_data,
-  input  logic [7:0]  capture_bytes,
-  output logic        write_accept,
-  output logic        write_go,
+  input  logic        full_capture,
+  input  logic [7:0]  full_capture_row,
+  input  logic [63:0] full_capture_data,
+  output logic        full_pending,
+  output logic        full_accept,
+  output logic        full_go,
 
   input  logic        rmw_start,
   input  logic [7:0]  rmw_start_row,
   input  logic        rmw_abort,
+  input  logic [63:0] rmw_entry_data,
+  input  logic [7:0]  rmw_entry_bytes,
   output logic        rmw_idle,
-  output logic        rmw_held,
+  output logic        rmw_load,
+  output logic        rmw_go,
 
   input  logic        rmw_data_valid,
   input  logic [63:0] rmw_data,
@@ -47,7 +49,7 @@ module wcb_bank_port (
     RMW_IDLE,
     RMW_PENDING,
     RMW_READING,
-    RMW_HELD
+    RMW_WRITING
   } rmw_phase_t;
 
   // Read request register
@@ -64,40 +66,71 @@ module wcb_bank_port (
   end
 
   // Port priority
-  logic       write_valid;
-  logic [7:0] write_row;
+  logic       full_valid;
+  logic [7:0] full_row;
   rmw_phase_t rmw_phase;
   logic [7:0] rmw_row;
 
-  // The SRAM is never written or read in reset, so a write due in the reset cycle is dropped
+  // The SRAM is not touched in reset, so a write due at the first reset edge is dropped
   assign read_issue = read_valid & rst_n;
-  assign write_go = write_valid & ~read_valid & rst_n;
-  assign rmw_issue = (rmw_phase == RMW_PENDING) & ~read_valid & ~write_valid & rst_n;
-  assign write_accept = ~write_valid | write_go;
+  assign full_go = full_valid & ~read_valid & rst_n;
+  assign rmw_go = (rmw_phase == RMW_WRITING) & ~read_valid & ~full_valid & rst_n;
+  assign rmw_issue = (rmw_phase == RMW_PENDING) & ~read_valid & ~full_valid & rst_n;
 
-  assign sram_enable = read_issue | write_go | rmw_issue;
-  assign sram_write = write_go;
+  assign sram_enable = read_issue | full_go | rmw_go | rmw_issue;
+  assign sram_write = full_go | rmw_go;
 
   always_comb begin
     if (read_valid) begin
       sram_row = read_row;
-    end else if (write_valid) begin
-      sram_row = write_row;
+    end else if (full_valid) begin
+      sram_row = full_row;
     end else begin
       sram_row = rmw_row;
     end
   end
 
+  // Full entry write register
+  logic [63:0] full_data;
+  logic [7:0]  full_check;
+  logic [7:0]  full_capture_check;
+  logic        full_clk;
+
+  assign full_pending = full_valid;
+  assign full_accept = ~full_valid | full_go;
+
+  wcb_hsiao_encode u_full_encode (
+    .data(full_capture_data),
+    .check(full_capture_check)
+  );
+
+  // The buffer captures only when full_accept is set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_valid <= 1'b0;
+    end else begin
+      full_valid <= full_capture | (full_valid & ~full_go);
+    end
+  end
+
+  wcb_clock_gate u_full_gate (
+    .clk(clk),
+    .enable(full_capture),
+    .scan_en(scan_en),
+    .gated_clk(full_clk)
+  );
+
+  always_ff @(posedge full_clk) begin
+    full_row <= full_capture_row;
+    full_data <= full_capture_data;
+    full_check <= full_capture_check;
+  end
+
   // Read-modify-write sequence
-  logic        rmw_discard;
-  logic        rmw_load;
-  logic [63:0] held_data;
-  logic        held_uncorrectable;
-  logic        held_clk;
+  logic rmw_discard;
 
   assign rmw_idle = rmw_phase == RMW_IDLE;
-  assign rmw_held = rmw_phase == RMW_HELD;
-  assign rmw_load = (rmw_phase == RMW_READING) & rmw_data_valid;
+  assign rmw_load = (rmw_phase == RMW_READING) & rmw_data_valid & ~rmw_discard & ~rmw_abort;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -117,16 +150,17 @@ module wcb_bank_port (
             rmw_phase <= RMW_READING;
           end
         end
+        // An abort while the read is in flight drops its word when it arrives
         RMW_READING: begin
           if (rmw_data_valid) begin
-            rmw_phase <= (rmw_discard | rmw_abort) ? RMW_IDLE : RMW_HELD;
+            rmw_phase <= rmw_load ? RMW_WRITING : RMW_IDLE;
             rmw_discard <= 1'b0;
           end else if (rmw_abort) begin
             rmw_discard <= 1'b1;
           end
         end
-        RMW_HELD: begin
-          if (rmw_abort | (capture & capture_rmw)) begin
+        RMW_WRITING: begin
+          if (rmw_go | rmw_abort) begin
             rmw_phase <= RMW_IDLE;
           end
         end
@@ -143,87 +177,70 @@ module wcb_bank_port (
     end
   end
 
-  wcb_clock_gate u_held_gate (
-    .clk(clk),
-    .enable(rmw_load),
-    .scan_en(scan_en),
-    .gated_clk(held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    held_data <= rmw_data;
-    held_uncorrectable <= rmw_uncorrectable;
-  end
-
-  // Drain write data: entry bytes over the held word, then encode
+  // Entry bytes over the corrected word
   logic [63:0] overlay;
   logic [7:0]  overlay_check;
   logic [7:0]  poison;
-  logic [63:0] write_data;
-  logic [7:0]  write_check;
-  logic        write_clk;
+  logic [63:0] rmw_write_data;
+  logic [7:0]  rmw_write_check;
+  logic        rmw_clk;
 
   for (genvar k = 0; k < 8; k++) begin : g_overlay
-    assign overlay[8*k +: 8] = capture_bytes[k] ? capture_data[8*k +: 8] : held_data[8*k +: 8];
+    assign overlay[8*k +: 8] = rmw_entry_bytes[k] ? rmw_entry_data[8*k +: 8] : rmw_data[8*k +: 8];
   end
 
-  wcb_hsiao_encode u_encode (
+  wcb_hsiao_encode u_rmw_encode (
     .data(overlay),
     .check(overlay_check)
   );
 
-  // A partial row over an uncorrectable word keeps reading as uncorrectable: invert check bits 0 and 1
-  assign poison = {6'd0, {2{capture_rmw & held_uncorrectable & ~&capture_bytes}}};
+  // A partial row over an uncorrectable word must keep reading as uncorrectable,
+  // so check bits 0 and 1 are inverted
+  assign poison = {6'd0, {2{rmw_uncorrectable & ~&rmw_entry_bytes}}};
 
-  // The buffer captures only when write_accept is set
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= capture | (write_valid & ~write_go);
-    end
-  end
-
-  wcb_clock_gate u_write_gate (
+  wcb_clock_gate u_rmw_gate (
     .clk(clk),
-    .enable(capture),
+    .enable(rmw_load),
     .scan_en(scan_en),
-    .gated_clk(write_clk)
+    .gated_clk(rmw_clk)
   );
 
-  always_ff @(posedge write_clk) begin
-    write_row <= capture_row;
-    write_data <= overlay;
-    write_check <= overlay_check ^ poison;
+  always_ff @(posedge rmw_clk) begin
+    rmw_write_data <= overlay;
+    rmw_write_check <= overlay_check ^ poison;
   end
 
   // Error injection on the next write
-  logic armed;
+  logic        armed;
+  logic [63:0] write_data;
+  logic [7:0]  write_check;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
     end else if (inject_arm) begin
       armed <= 1'b1;
-    end else if (write_go) begin
+    end else if (sram_write) begin
       armed <= 1'b0;
     end
   end
 
+  assign write_data = full_valid ? full_data : rmw_write_data;
+  assign write_check = full_valid ? full_check : rmw_write_check;
   assign sram_write_data = write_data ^ (inject_flip[63:0] & {64{armed}});
   assign sram_write_check = write_check ^ (inject_flip[71:64] & {8{armed}});
 
   // Local invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!capture || write_accept)
-        else $error("capture into a busy write register");
-      assert (!(capture && capture_rmw) || rmw_held)
-        else $error("read-modify-write capture without a held word");
+      assert (!full_capture || full_accept)
+        else $error("full capture into a busy write register");
       assert (!rmw_start || rmw_idle)
         else $error("read-modify-write start while one is in flight");
       assert (!rmw_data_valid || rmw_phase == RMW_READING)
-        else $error("read-modify-write word without a read");
+        else $error("read-modify-write word without its read");
+      assert (!rmw_abort || !rmw_idle)
+        else $error("abort without a read-modify-write");
     end
   end
 
