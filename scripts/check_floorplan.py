@@ -160,7 +160,7 @@ def main():
                 fail(f"{name} lies in a macro keep-out")
 
     # pins: sides, layers and spacing
-    test_ports = {setup["scan_enable_port"]} | {p for chain in re.findall(r"\{(\S+) \{port (\S+)\}\}", setup["scan_chains"]) for p in chain}
+    test_ports = {setup["scan_enable_port"]} | {p for chain in re.findall(r"\{(\S+) \{port (\S+)\} \S+\}", setup["scan_chains"]) for p in chain}
     top_layer = setup["signal_layers"].split("-")[1]
     by_layer = defaultdict(list)
     for name, pin in design["pins"].items():
@@ -224,7 +224,7 @@ def main():
                     todo.append(net_of[(inst, "Y")])
         return sinks, ports
 
-    for scan_in, scan_out in re.findall(r"\{(\S+) \{port (\S+)\}\}", setup["scan_chains"]):
+    for scan_in, scan_out in re.findall(r"\{(\S+) \{port (\S+)\} \S+\}", setup["scan_chains"]):
         net = port_net.get(scan_in)
         count = 0
         while net is not None:

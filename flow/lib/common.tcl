@@ -132,5 +132,7 @@ proc report_stage {stage} {
   set out [open $file a]
   puts $out "\ncorners $::corners\n$text"
   close $out
-  puts [exec cat $file | head -12]
+  set in [open $file]
+  puts [join [lrange [split [read $in] \n] 0 11] \n]
+  close $in
 }

@@ -4,25 +4,34 @@ source [file join [file dirname [info script]] common.tcl]
 open_netlist
 set block [ord::get_db_block]
 
-# core size from cells and macros at the starting utilization
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+if {[info exists core_utilization]} {
+  # core from cells and macros at the starting utilization
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set rows [expr {int(round(sqrt($core_area / $core_aspect) / $kit_row_height))}]
+  set sites [expr {int(round($rows * $kit_row_height * $core_aspect / $kit_site_width))}]
+  puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+} else {
+  # die from a row of hardened blocks above the spine and one below it
+  set master [[ord::get_db] findMaster [lindex $block_masters 0]]
+  set block_width [ord::dbu_to_microns [$master getWidth]]
+  set die_width [expr {$blocks_per_row * $block_width + ($blocks_per_row - 1) * $block_channel + 2 * $block_edge}]
+  set sites [expr {int(round(($die_width - 2 * $core_margin) / $kit_site_width))}]
+  set rows [expr {int(round(($die_width / $core_aspect - 2 * $core_margin) / $kit_row_height))}]
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {int(round(sqrt($core_area / $core_aspect) / $kit_row_height))}]
-set sites [expr {int(round($rows * $kit_row_height * $core_aspect / $kit_site_width))}]
 set core_width [expr {$sites * $kit_site_width}]
 set core_height [expr {$rows * $kit_row_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: core %.2f x %.2f um" $core_width $core_height]
 
 set m $core_margin
 initialize_floorplan -site $kit_site \
@@ -59,7 +68,7 @@ proc tap_row_pieces {} {
 }
 
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
-  -halo_width_x $sram_halo -halo_width_y $sram_halo
+  -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 tap_row_pieces
 
 source flow/lib/power_grid.tcl

@@ -7,16 +7,26 @@ set dir [stage_dir place]
 # first placement, which only serves to order the scan chains
 global_placement -density $place_density
 
-# scan chains
-set flops [scan_flops]
+# scan chains, a clock at a time
 set chains {}
-foreach chain $scan_chains order [scan_order $flops [llength $scan_chains]] {
-  lassign $chain scan_in end
-  scan_stitch $scan_in $end $order
-  lappend chains [list $scan_in $end $order]
+foreach clock [lsort -unique [lmap chain $scan_chains { lindex $chain 2 }]] {
+  set specs [lsearch -all -inline -index 2 $scan_chains $clock]
+  set flops [scan_flops $clock]
+  if {$scan_order_style eq "bands"} {
+    set orders [scan_order $flops [llength $specs]]
+  } else {
+    set orders [scan_order_to_ends $flops [lmap spec $specs { lindex $spec 1 }]]
+  }
+  foreach spec $specs order $orders {
+    lassign $spec scan_in end
+    scan_stitch $scan_in $end $order
+    lappend chains [list $scan_in $end $order]
+  }
+  puts "place: [llength $flops] scan flops on $clock in [llength $specs] chains"
 }
 scan_write_chains $dir/scan_chains.txt $chains
-puts "place: [llength $flops] scan flops in [llength $chains] chains"
+set unchained [expr {[llength [scan_flops]] - [tcl::mathop::+ {*}[lmap chain $chains { llength [lindex $chain 2] }]]}]
+if {$unchained} { error "$unchained scan flops are on no chain's clock" }
 
 # timing-driven placement on the stitched netlist
 global_placement -timing_driven -routability_driven -incremental -density $place_density
@@ -37,3 +47,4 @@ report_stage place
 
 # first global route, as an estimate of congestion only; the placed database is already saved
 global_route -allow_congestion -verbose -congestion_report_file $dir/congestion.rpt
+write_guides $dir/route_estimate.guide

@@ -64,10 +64,29 @@ proc scan_swap_flops {} {
   return $swapped
 }
 
-proc scan_flops {} {
+# Clock port behind a flop, through clock gates, buffers and inverters
+proc scan_clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set port [lindex [$net getBTerms] 0]
+    if {$port ne ""} { return [$port getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    if {[$driver findITerm $input] eq "NULL"} break
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
+proc scan_flops {{clock ""}} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {$clock eq "" || [scan_clock_of $inst] eq $clock} { lappend flops $inst }
   }
   return $flops
 }
@@ -94,6 +113,69 @@ proc scan_order {flops chain_count} {
       foreach entry [lsort -integer -index 1 $direction [lrange $by_height $first $last]] {
         lappend order [lindex $entry 0]
       }
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Where a chain must end: an output port or a block's scan-in pin
+proc scan_end_point {end} {
+  set block [ord::get_db_block]
+  if {[lindex $end 0] eq "port"} {
+    set box [[lindex [[$block findBTerm [lindex $end 1]] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [split [lindex $end 1] /] inst_name pin_name
+  set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split the flops among chains that end at given points: each flop goes to the nearest end
+# with room left, those with the clearest choice first, and each chain is then ordered
+# backwards from its end, always to the nearest flop left.
+proc scan_order_to_ends {flops ends} {
+  set chain_count [llength $ends]
+  set room [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+  set points [lmap end $ends { scan_end_point $end }]
+  set choices {}
+  foreach inst $flops {
+    set at [inst_centre $inst]
+    set costs [lsort -real -index 1 [lmap point $points index [lsearch -all $points *] { list $index [distance $at $point] }]]
+    set margin [expr {$chain_count > 1 ? [lindex $costs 1 1] - [lindex $costs 0 1] : 0}]
+    lappend choices [list $inst $margin [lmap cost $costs { lindex $cost 0 }]]
+  }
+  set groups [lrepeat $chain_count {}]
+  foreach choice [lsort -real -decreasing -index 1 $choices] {
+    foreach index [lindex $choice 2] {
+      if {[llength [lindex $groups $index]] < $room} {
+        lset groups $index end+1 [lindex $choice 0]
+        break
+      }
+    }
+  }
+  set chains {}
+  foreach group $groups point $points {
+    set left [lmap inst $group { list $inst [inst_centre $inst] }]
+    set order {}
+    set at $point
+    while {[llength $left]} {
+      set best 0
+      set best_cost inf
+      set index 0
+      foreach entry $left {
+        set cost [distance $at [lindex $entry 1]]
+        if {$cost < $best_cost} { set best $index; set best_cost $cost }
+        incr index
+      }
+      set entry [lindex $left $best]
+      set left [lreplace $left $best $best]
+      set order [linsert $order 0 [lindex $entry 0]]
+      set at [lindex $entry 1]
     }
     lappend chains $order
   }

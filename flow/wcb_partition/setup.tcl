@@ -10,6 +10,7 @@ set core_aspect 2.0
 set core_margin 1.08
 set macro_channel 5.0
 set sram_halo 0.5
+set macro_row_halo $sram_halo
 set tap_distance 25
 set sram_masters {fakeram_256x64 fakeram7_256x32}
 
@@ -34,11 +35,12 @@ set grid_cut_pitch {M2-M5 {} M5-M6 {}}
 # scan
 set scan_enable_port scan_en
 set scan_exclude {}
+set scan_order_style bands
 set scan_chains {
-  {scan_in[0] {port scan_out[0]}}
-  {scan_in[1] {port scan_out[1]}}
-  {scan_in[2] {port scan_out[2]}}
-  {scan_in[3] {port scan_out[3]}}
+  {scan_in[0] {port scan_out[0]} clk}
+  {scan_in[1] {port scan_out[1]} clk}
+  {scan_in[2] {port scan_out[2]} clk}
+  {scan_in[3] {port scan_out[3]} clk}
 }
 
 # placement

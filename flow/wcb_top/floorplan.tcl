@@ -1,0 +1,106 @@
+# Top floorplan: partitions in two rows facing the spine, ports by interface on the four edges
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+proc snap {value step} { expr {floor($value / $step + 1e-6) * $step} }
+
+proc bus {name high low} {
+  set bits {}
+  for {set i $low} {$i <= $high} {incr i} { lappend bits "$name\[$i\]" }
+  return $bits
+}
+
+# Partitions
+# u_part0 to u_part3 stand west to east above the spine in R0 and u_part4 to u_part7
+# below it in MX, so that every port edge faces the spine. Steps of 1.728 um keep the
+# blocks' pins on the top's M3, M5 and M7 tracks.
+set parts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $block_masters} { lappend parts [list [$inst getName] $inst] }
+}
+set parts [lmap entry [lsort -dictionary -index 0 $parts] { lindex $entry 1 }]
+if {[llength $parts] != 2 * $blocks_per_row} { error "expected [expr {2 * $blocks_per_row}] partitions" }
+set part_width [ord::dbu_to_microns [[[lindex $parts 0] getMaster] getWidth]]
+set part_height [ord::dbu_to_microns [[[lindex $parts 0] getMaster] getHeight]]
+set north_y [snap [expr {$die_height - $block_edge - $part_height}] $kit_row_height]
+set south_y [expr {ceil($block_edge / $kit_row_height) * $kit_row_height}]
+set index 0
+foreach part $parts {
+  set column [expr {$index % $blocks_per_row}]
+  set x [snap [expr {$block_edge + $column * ($part_width + $block_channel)}] 1.728]
+  if {$index < $blocks_per_row} {
+    place_macro -macro_name [$part getName] -location [list $x $north_y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$part getName] -location [list $x $south_y] -orientation MX -exact
+  }
+  $part setPlacementStatus FIRM
+  incr index
+}
+set spine_low [expr {$south_y + $part_height}]
+set spine_high $north_y
+puts [format "floorplan: spine from %.2f to %.2f um" $spine_low $spine_high]
+
+# Ports
+# Pins alternate between the two layers of their edge, so that pins of one layer stand
+# two slots apart.
+proc place_edge {ports edge low high layers} {
+  global die_width die_height pin_depth
+  set pitch [expr {($high - $low) / [llength $ports]}]
+  set index 0
+  foreach port $ports {
+    set layer [lindex $layers [expr {$index % 2}]]
+    set along [expr {$low + ($index + 0.5) * $pitch}]
+    set width [expr {$layer in {M4 M5} ? 0.024 : 0.032}]
+    switch $edge {
+      west  { set at [list [expr {$pin_depth / 2}] $along]; set size [list $pin_depth $width] }
+      east  { set at [list [expr {$die_width - $pin_depth / 2}] $along]; set size [list $pin_depth $width] }
+      south { set at [list $along [expr {$pin_depth / 2}]]; set size [list $width $pin_depth] }
+      north { set at [list $along [expr {$die_height - $pin_depth / 2}]]; set size [list $width $pin_depth] }
+    }
+    place_pin -pin_name $port -layer $layer -location $at -pin_size $size -force_to_die_boundary
+    incr index
+  }
+  puts [format "floorplan: %d pins on the %s edge at %.3f um" [llength $ports] $edge $pitch]
+}
+
+# Store port on the west edge, lane by lane from south to north, beside the spine
+set store_ports {}
+for {set lane 0} {$lane < 32} {incr lane} {
+  if {$lane == 16} { lappend store_ports st_valid st_ready st_idle }
+  lappend store_ports "st_active\[$lane\]"
+  lappend store_ports {*}[bus st_addr [expr {13 * $lane + 12}] [expr {13 * $lane}]]
+  for {set byte 0} {$byte < 4} {incr byte} {
+    set low [expr {32 * $lane + 8 * $byte}]
+    lappend store_ports {*}[bus st_data [expr {$low + 7}] $low] "st_mask\[[expr {4 * $lane + $byte}]\]"
+  }
+}
+place_edge $store_ports west $spine_low $spine_high $pin_layers_side
+
+# Read port on the east edge: banks 8 to 15 (the south partitions) in the lower half
+set read_ports {}
+foreach bank {15 14 13 12 11 10 9 8 ready 0 1 2 3 4 5 6 7} {
+  if {$bank eq "ready"} { lappend read_ports rd_ready; continue }
+  lappend read_ports "rd_req_valid\[$bank\]" {*}[bus rd_req_row [expr {8 * $bank + 7}] [expr {8 * $bank}]]
+  lappend read_ports "rd_rsp_valid\[$bank\]" "rd_rsp_corr\[$bank\]" "rd_rsp_uncorr\[$bank\]"
+  lappend read_ports {*}[bus rd_rsp_data [expr {64 * $bank + 63}] [expr {64 * $bank}]]
+}
+place_edge $read_ports east $spine_low $spine_high $pin_layers_side
+
+# Ring, clock and reset on the north edge around the centre channel, where the ring node sits
+set centre [expr {$die_width / 2}]
+set ring_ports [concat ring_clk ring_rst_n ring_in_valid ring_in_ready [bus ring_in_data 47 0] \
+  clk rst_n ring_out_valid ring_out_ready [bus ring_out_data 47 0]]
+place_edge $ring_ports north [expr {$centre - 12}] [expr {$centre + 12}] $pin_layers_end
+
+# Test ports on the south edge around the centre channel
+set test_ports [concat scan_en [bus scan_in 8 0] [bus scan_out 8 0]]
+place_edge $test_ports south [expr {$centre - 6}] [expr {$centre + 6}] $pin_layers_end
+
+set placed [concat $store_ports $read_ports $ring_ports $test_ports]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  if {[$port getName] ni $placed} { error "port [$port getName] has no place in the top's pin plan" }
+}
