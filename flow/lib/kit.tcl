@@ -41,7 +41,7 @@ set kit_decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_
 set kit_hold_buffer BUFx2_ASAP7_75t_R
 
 # Flops and clock gates come from the netlist; repair may not add others.
-set kit_dont_use {*x1p*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL* ASYNC_DFF* *SRAM*}
+set kit_dont_use {*x1p*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*}
 
 # Scan flops: a DFFHQNxN becomes the SDFHxN of the same drive and Vt.
 set kit_plain_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
