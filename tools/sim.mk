@@ -1,0 +1,25 @@
+# Testbench runs in the four-state simulator (poppy). Same runs and checks as mk/bench.mk.
+
+BENCH_POPPY_DIR ?= $(BUILD)/bench-poppy
+BENCH_POPPY_SEED ?= 1
+
+$(BENCH_POPPY_DIR)/files.f: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_POPPY_DIR)
+	printf '%s\n' --timescale 1ns/1ps $(BENCH_SOURCES) > $@
+
+.PHONY: bench-poppy bench-poppy-one
+
+bench-poppy-one: $(BENCH_POPPY_DIR)/files.f
+	$(SIM) -f $(BENCH_POPPY_DIR)/files.f --top wcb_tb --seed $(BENCH_POPPY_SEED) --threads 3 \
+	  +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_POPPY_DIR)/$(TEST).log 2>&1; \
+	  grep -E 'FIGURE|BENCH' $(BENCH_POPPY_DIR)/$(TEST).log; \
+	  test "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_POPPY_DIR)/$(TEST).log | tail -1)" = "BENCH PASS"
+
+bench-poppy: $(BENCH_POPPY_DIR)/files.f
+	@failed=""; \
+	for test in $(BENCH_TESTS); do \
+	  $(MAKE) --no-print-directory bench-poppy-one TEST=$$test > /dev/null 2>&1 || failed="$$failed $$test"; \
+	  echo "$$test: $$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_POPPY_DIR)/$$test.log | tail -1)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
