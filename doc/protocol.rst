@@ -185,8 +185,10 @@ Size and run time
 Both models have 2 entries, 2 rows, 2 bytes a row and byte values 0 and 1. This
 is the smallest size at which two rows compete for entries, a partial row
 exists, and a round can merge into an entry of its row while another row holds
-the other entry. ``make model`` builds both verifiers with ``-O2 -mcx16`` and 2
-threads, cuts a run at 5 minutes, and writes the logs to ``build/model/``.
+the other entry. ``make model`` runs the reference model's test, builds both verifiers
+with ``-O2 -mcx16`` and 2 threads, cuts a run at 5 minutes, and writes the logs
+to ``build/model/``. It runs outside CI, and rumur comes from the distribution's
+package of that name.
 
 ==============  ==========  ===========  =========
 Model           States      Rules fired  Run time
@@ -237,7 +239,10 @@ Counterexamples
 The correct models found no counterexample. Each known-bad variant below is set
 by the model's ``FAULT`` constant, and ``make model-bad`` checks that every one
 fails on its own property (listed in ``protocol/faults.list``). The target
-passes only when all of them are caught. Each trace is a test for the testbench.
+passes only when all of them are caught. Each trace is a test for the testbench,
+and ``tests/cases/protocol_cases.json`` holds their stores on bank 5, row 42,
+with the row that must be read at the end. The reference model's test replays
+them with a drain after every warp and with one drain at the end.
 Pipeline traces are given in the design's edge numbers, with the first round
 accepted at the store port at edge 0, and row r and bytes 0 and 1 stand for any
 row and any two bytes of it.

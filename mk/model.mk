@@ -9,9 +9,9 @@ MODEL_TIMEOUT := 300
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck --colour off
 MODEL_CFLAGS := -O2 -mcx16
 
-.PHONY: model model-bad
+.PHONY: model model-bad model-reference
 
-model:
+model: model-reference
 	mkdir -p $(MODEL_DIR)
 	@status=0; \
 	for name in $(MODEL_NAMES); do \
@@ -43,3 +43,6 @@ model-bad:
 	    echo "MISSED $$variant (exit $$rc, see $(MODEL_DIR)/$$variant.log)"; status=1; \
 	  fi; \
 	done < $(MODEL_FAULTS); exit $$status
+
+model-reference:
+	python3 tests/test_model.py

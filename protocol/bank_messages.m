@@ -7,7 +7,7 @@ const
   QUEUE: 2;
   CREDIT_QUEUE: 3;
 
-  -- 0 correct design, otherwise one known-bad variant (see doc/protocol.rst)
+  -- 0 for the design, otherwise a known-bad variant from faults.list
   FAULT: 0;
 
 type

@@ -5,7 +5,7 @@ const
   ROWS: 2;
   BYTES: 2;
 
-  -- 0 correct design, otherwise one known-bad variant (see doc/protocol.rst)
+  -- 0 for the design, otherwise a known-bad variant from faults.list
   FAULT: 0;
 
 type
