@@ -1,7 +1,8 @@
 // Ring configuration brought into the core clock, with the injection arm as a pulse.
 // The fields are quasi-static, so a plain synchronizer per bit is enough. The arm
+// request is answered by its own synchronized copy, which needs no reset. The arm
 // pulse is registered once more before the bank decode, so that a bank field that
-// resolves one cycle after the toggle still arms the right bank.
+// resolves one cycle after the request still arms the right bank.
 module wcb_config_sync
   import wcb_pkg::*;
 (
@@ -14,7 +15,8 @@ module wcb_config_sync
   input  logic [6:0]           ring_inj_pos0,
   input  logic [6:0]           ring_inj_pos1,
   input  logic                 ring_inj_double,
-  input  logic                 ring_arm_toggle,
+  input  logic                 ring_arm_req,
+  output logic                 arm_ack,
 
   output logic                 cfg_corr_en,
   output logic [4:0]           cfg_drain_threshold,
@@ -41,7 +43,7 @@ module wcb_config_sync
     .WIDTH(1)
   ) u_sync_arm (
     .clk(clk),
-    .async_in(ring_arm_toggle),
+    .async_in(ring_arm_req),
     .sync_out(arm_sync)
   );
 
@@ -54,14 +56,16 @@ module wcb_config_sync
     cfg_inj_double <= config_sync[0];
   end
 
-  // Arm pulse
+  // Arm pulse on the rising edge of the request
+  assign arm_ack = arm_seen;
+
   always_ff @(posedge clk) begin
     arm_seen <= arm_sync;
     if (!rst_n) begin
       arm_pulse <= 1'b0;
       cfg_inj_arm <= '0;
     end else begin
-      arm_pulse <= arm_sync ^ arm_seen;
+      arm_pulse <= arm_sync & ~arm_seen;
       cfg_inj_arm <= {BANKS{arm_pulse}} & (BANKS'(1) << config_sync[18:15]);
     end
   end

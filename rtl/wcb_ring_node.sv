@@ -21,7 +21,8 @@ module wcb_ring_node
   output logic [6:0]             inj_pos0,
   output logic [6:0]             inj_pos1,
   output logic                   inj_double,
-  output logic                   arm_toggle,
+  output logic                   arm_req,
+  input  logic                   arm_ack,
 
   output logic                   req_toggle,
   output logic                   req_write,
@@ -54,6 +55,7 @@ module wcb_ring_node
   logic                    local_access;
   logic                    core_register;
   logic                    ack_sync;
+  logic                    arm_ack_sync;
   logic                    req_issued;
   logic                    core_quiet;
   logic                    core_answered;
@@ -124,6 +126,16 @@ module wcb_ring_node
     end
   end
 
+  // The arm is a level held until the core has seen it. A ring reset only
+  // lowers it, and the core arms on the rising edge, so a reset arms nothing.
+  wcb_sync #(
+    .WIDTH(1)
+  ) u_sync_arm_ack (
+    .clk(ring_clk),
+    .async_in(arm_ack),
+    .sync_out(arm_ack_sync)
+  );
+
   // Register file
   always_comb begin
     case (packet_addr)
@@ -153,7 +165,7 @@ module wcb_ring_node
       inj_pos0 <= '0;
       inj_pos1 <= '0;
       inj_double <= 1'b0;
-      arm_toggle <= 1'b0;
+      arm_req <= 1'b0;
     end else if (pop && local_access && packet_write) begin
       if (packet_addr == ADDR_CONTROL) begin
         corr_en <= packet_data[0];
@@ -164,8 +176,10 @@ module wcb_ring_node
         inj_pos0 <= packet_data[10:4];
         inj_pos1 <= packet_data[17:11];
         inj_double <= packet_data[18];
-        arm_toggle <= arm_toggle ^ packet_data[31];
+        arm_req <= arm_req | packet_data[31];
       end
+    end else if (arm_ack_sync) begin
+      arm_req <= 1'b0;
     end
   end
 

@@ -117,7 +117,8 @@ module wcb_top
   logic [6:0]             ring_inj_pos0;
   logic [6:0]             ring_inj_pos1;
   logic                   ring_inj_double;
-  logic                   ring_arm_toggle;
+  logic                   ring_arm_req;
+  logic                   arm_ack;
   logic                   req_toggle;
   logic                   req_write;
   logic [7:0]             req_addr;
@@ -297,7 +298,8 @@ module wcb_top
     .ring_inj_pos0(ring_inj_pos0),
     .ring_inj_pos1(ring_inj_pos1),
     .ring_inj_double(ring_inj_double),
-    .ring_arm_toggle(ring_arm_toggle),
+    .ring_arm_req(ring_arm_req),
+    .arm_ack(arm_ack),
     .cfg_corr_en(cfg_corr_en),
     .cfg_drain_threshold(cfg_drain_threshold),
     .cfg_inj_pos0(cfg_inj_pos0),
@@ -322,7 +324,8 @@ module wcb_top
     .inj_pos0(ring_inj_pos0),
     .inj_pos1(ring_inj_pos1),
     .inj_double(ring_inj_double),
-    .arm_toggle(ring_arm_toggle),
+    .arm_req(ring_arm_req),
+    .arm_ack(arm_ack),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),
