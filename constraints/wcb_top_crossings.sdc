@@ -22,13 +22,13 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # ring_clk to clk
 #
-# Configuration fields and the injection-arm and request toggles enter clk through
+# Configuration fields, the injection arm and the request toggle enter clk through
 # two-flop synchronizers. The request's write, address and set fields are held
 # by the ring node from the toggle until the answer, and are read in clk only
 # once the toggle has passed its synchronizer. One core period bounds both, so
 # the held fields arrive ahead of the toggle. Metastability rather than timing
 # governs these paths, so hold is not timed.
-set ring_to_core_syncs [get_pins {u_config_sync.u_sync_config.stage1*/D u_config_sync.u_sync_arm.stage1*/D u_ring_bridge.u_sync_req.stage1*/D}]
+set ring_to_core_syncs [get_pins {u_config_sync.u_sync_*.stage1*/D u_ring_bridge.u_sync_*.stage1*/D}]
 set ring_request_fields [get_cells {u_ring_node.req_write* u_ring_node.req_addr* u_ring_node.req_set*}]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $ring_to_core_syncs
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_syncs
@@ -37,10 +37,11 @@ set_false_path -hold -from $ring_request_fields -to [get_clocks clk]
 
 # clk to ring_clk
 #
-# The acknowledge toggle enters ring_clk through a two-flop synchronizer, and the
-# answer register holds its value from the toggle until the next request. One
-# core period bounds both, and hold is not timed, as above.
-set core_to_ring_syncs [get_pins {u_ring_node.u_sync_ack.stage1*/D}]
+# The request's acknowledge toggle and the arm's acknowledge enter ring_clk through
+# two-flop synchronizers, and the answer register holds its value from the toggle
+# until the next request. One core period bounds both, and hold is not timed, as
+# above.
+set core_to_ring_syncs [get_pins {u_ring_node.u_sync_*.stage1*/D}]
 set core_answer [get_cells {u_ring_bridge.core_data*}]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to $core_to_ring_syncs
 set_false_path -hold -from [get_clocks clk] -to $core_to_ring_syncs
