@@ -1,8 +1,8 @@
-// Single SRAM port of one bank. Each cycle the port does at most one of, in this order: the
-// read-port read, the write of a full entry, the write of a read-modify-write, the read of a
-// read-modify-write. Full entries and the read-modify-write have write registers of their own,
-// so a full entry never waits behind a partial one. Only one read-modify-write is tracked, from
-// its start through the read and the merge with its entry to its write.
+// Single SRAM port of one bank, granted one edge ahead. In the cycle before edge t the port
+// decides what it does at edge t + 1 and loads that register at edge t: a read request when
+// rq_valid is set, else a drain write (the read-modify-write's own write first, then a full
+// entry), else the address of a new read-modify-write. A captured write therefore never waits.
+// One read-modify-write is tracked from its address load to its write edge.
 module wcb_bank_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,32 +10,28 @@ module wcb_bank_port (
 
   input  logic        request_valid,
   input  logic [7:0]  request_row,
-  output logic        read_valid,
   output logic [7:0]  read_row,
 
   input  logic        inject_arm,
   input  logic [71:0] inject_flip,
 
-  input  logic        full_capture,
+  input  logic        full_ready,
   input  logic [7:0]  full_capture_row,
   input  logic [63:0] full_capture_data,
-  output logic        full_pending,
-  output logic        full_accept,
-  output logic        full_go,
+  output logic        full_capture,
 
-  input  logic        rmw_start,
+  input  logic        rmw_due,
   input  logic [7:0]  rmw_start_row,
-  input  logic        rmw_abort,
   input  logic [63:0] rmw_entry_data,
   input  logic [7:0]  rmw_entry_bytes,
-  output logic        rmw_idle,
-  output logic        rmw_load,
-  output logic        rmw_go,
+  output logic        rmw_start,
+  output logic        rmw_capture,
 
   input  logic        rmw_data_valid,
   input  logic [63:0] rmw_data,
   input  logic        rmw_uncorrectable,
 
+  output logic        write_valid,
   output logic        read_issue,
   output logic        rmw_issue,
   output logic        sram_enable,
@@ -45,14 +41,25 @@ module wcb_bank_port (
   output logic [7:0]  sram_write_check
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     RMW_IDLE,
-    RMW_PENDING,
-    RMW_READING,
-    RMW_WRITING
+    RMW_READ,
+    RMW_WAIT,
+    RMW_READY,
+    RMW_WRITE
   } rmw_phase_t;
 
+  rmw_phase_t rmw_phase;
+
+  // Grant for the next edge; rq_valid of this cycle is in it on purpose, so that a
+  // loaded write register always owns the port at the following edge
+  assign rmw_capture = ~request_valid & (rmw_phase == RMW_READY);
+  assign full_capture = ~request_valid & (rmw_phase != RMW_READY) & full_ready;
+  assign rmw_start = ~request_valid & ~full_ready & (rmw_phase == RMW_IDLE) & rmw_due;
+
   // Read request register
+  logic read_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -65,103 +72,33 @@ module wcb_bank_port (
     read_row <= request_row;
   end
 
-  // Port priority
-  logic       full_valid;
-  logic [7:0] full_row;
-  rmw_phase_t rmw_phase;
-  logic [7:0] rmw_row;
-
-  // The SRAM is not touched in reset, so a write due at the first reset edge is dropped
-  assign read_issue = read_valid & rst_n;
-  assign full_go = full_valid & ~read_valid & rst_n;
-  assign rmw_go = (rmw_phase == RMW_WRITING) & ~read_valid & ~full_valid & rst_n;
-  assign rmw_issue = (rmw_phase == RMW_PENDING) & ~read_valid & ~full_valid & rst_n;
-
-  assign sram_enable = read_issue | full_go | rmw_go | rmw_issue;
-  assign sram_write = full_go | rmw_go;
-
-  always_comb begin
-    if (read_valid) begin
-      sram_row = read_row;
-    end else if (full_valid) begin
-      sram_row = full_row;
-    end else begin
-      sram_row = rmw_row;
-    end
-  end
-
-  // Full entry write register
-  logic [63:0] full_data;
-  logic [7:0]  full_check;
-  logic [7:0]  full_capture_check;
-  logic        full_clk;
-
-  assign full_pending = full_valid;
-  assign full_accept = ~full_valid | full_go;
-
-  wcb_hsiao_encode u_full_encode (
-    .data(full_capture_data),
-    .check(full_capture_check)
-  );
-
-  // The buffer captures only when full_accept is set
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      full_valid <= 1'b0;
-    end else begin
-      full_valid <= full_capture | (full_valid & ~full_go);
-    end
-  end
-
-  wcb_clock_gate u_full_gate (
-    .clk(clk),
-    .enable(full_capture),
-    .scan_en(scan_en),
-    .gated_clk(full_clk)
-  );
-
-  always_ff @(posedge full_clk) begin
-    full_row <= full_capture_row;
-    full_data <= full_capture_data;
-    full_check <= full_capture_check;
-  end
-
   // Read-modify-write sequence
-  logic rmw_discard;
-
-  assign rmw_idle = rmw_phase == RMW_IDLE;
-  assign rmw_load = (rmw_phase == RMW_READING) & rmw_data_valid & ~rmw_discard & ~rmw_abort;
+  logic       rmw_read;
+  logic [7:0] rmw_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rmw_phase <= RMW_IDLE;
-      rmw_discard <= 1'b0;
+      rmw_read <= 1'b0;
     end else begin
+      rmw_read <= rmw_start;
       case (rmw_phase)
         RMW_IDLE: begin
           if (rmw_start) begin
-            rmw_phase <= RMW_PENDING;
+            rmw_phase <= RMW_READ;
           end
         end
-        RMW_PENDING: begin
-          if (rmw_abort) begin
-            rmw_phase <= RMW_IDLE;
-          end else if (rmw_issue) begin
-            rmw_phase <= RMW_READING;
-          end
+        RMW_READ: begin
+          rmw_phase <= RMW_WAIT;
         end
-        // An abort while the read is in flight drops its word when it arrives
-        RMW_READING: begin
+        RMW_WAIT: begin
           if (rmw_data_valid) begin
-            rmw_phase <= rmw_load ? RMW_WRITING : RMW_IDLE;
-            rmw_discard <= 1'b0;
-          end else if (rmw_abort) begin
-            rmw_discard <= 1'b1;
+            rmw_phase <= RMW_READY;
           end
         end
-        RMW_WRITING: begin
-          if (rmw_go | rmw_abort) begin
-            rmw_phase <= RMW_IDLE;
+        RMW_READY: begin
+          if (rmw_capture) begin
+            rmw_phase <= RMW_WRITE;
           end
         end
         default: begin
@@ -172,48 +109,92 @@ module wcb_bank_port (
   end
 
   always_ff @(posedge clk) begin
-    if (rmw_start & rmw_idle) begin
+    if (rmw_start) begin
       rmw_row <= rmw_start_row;
     end
   end
 
-  // Entry bytes over the corrected word
-  logic [63:0] overlay;
-  logic [7:0]  overlay_check;
-  logic [7:0]  poison;
-  logic [63:0] rmw_write_data;
-  logic [7:0]  rmw_write_check;
-  logic        rmw_clk;
+  // Corrected word of the read, held until its capture
+  logic [63:0] held_data;
+  logic        held_uncorrectable;
+  logic        held_clk;
 
-  for (genvar k = 0; k < 8; k++) begin : g_overlay
-    assign overlay[8*k +: 8] = rmw_entry_bytes[k] ? rmw_entry_data[8*k +: 8] : rmw_data[8*k +: 8];
+  wcb_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(rmw_data_valid),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= rmw_data;
+    held_uncorrectable <= rmw_uncorrectable;
   end
 
-  wcb_hsiao_encode u_rmw_encode (
-    .data(overlay),
-    .check(overlay_check)
+  // Write data: the entry's bytes over the held word, or a full entry
+  logic [63:0] overlay;
+  logic [63:0] capture_data;
+  logic [7:0]  capture_check;
+  logic [7:0]  poison;
+  logic [7:0]  write_row;
+  logic [63:0] write_data;
+  logic [7:0]  write_check;
+  logic        write_clk;
+
+  for (genvar k = 0; k < 8; k++) begin : g_overlay
+    assign overlay[8*k +: 8] = rmw_entry_bytes[k] ? rmw_entry_data[8*k +: 8] : held_data[8*k +: 8];
+  end
+
+  assign capture_data = (rmw_phase == RMW_READY) ? overlay : full_capture_data;
+
+  wcb_hsiao_encode u_encode (
+    .data(capture_data),
+    .check(capture_check)
   );
 
   // A partial row over an uncorrectable word must keep reading as uncorrectable,
   // so check bits 0 and 1 are inverted
-  assign poison = {6'd0, {2{rmw_uncorrectable & ~&rmw_entry_bytes}}};
+  assign poison = {6'd0, {2{(rmw_phase == RMW_READY) & held_uncorrectable & ~&rmw_entry_bytes}}};
 
-  wcb_clock_gate u_rmw_gate (
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= rmw_capture | full_capture;
+    end
+  end
+
+  wcb_clock_gate u_write_gate (
     .clk(clk),
-    .enable(rmw_load),
+    .enable(rmw_capture | full_capture),
     .scan_en(scan_en),
-    .gated_clk(rmw_clk)
+    .gated_clk(write_clk)
   );
 
-  always_ff @(posedge rmw_clk) begin
-    rmw_write_data <= overlay;
-    rmw_write_check <= overlay_check ^ poison;
+  always_ff @(posedge write_clk) begin
+    write_row <= (rmw_phase == RMW_READY) ? rmw_row : full_capture_row;
+    write_data <= capture_data;
+    write_check <= capture_check ^ poison;
+  end
+
+  // SRAM port; nothing is read or written while rst_n is low
+  assign read_issue = read_valid & rst_n;
+  assign rmw_issue = rmw_read & rst_n;
+  assign sram_write = write_valid & rst_n;
+  assign sram_enable = read_issue | rmw_issue | sram_write;
+
+  always_comb begin
+    if (read_valid) begin
+      sram_row = read_row;
+    end else if (write_valid) begin
+      sram_row = write_row;
+    end else begin
+      sram_row = rmw_row;
+    end
   end
 
   // Error injection on the next write
-  logic        armed;
-  logic [63:0] write_data;
-  logic [7:0]  write_check;
+  logic armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,22 +206,18 @@ module wcb_bank_port (
     end
   end
 
-  assign write_data = full_valid ? full_data : rmw_write_data;
-  assign write_check = full_valid ? full_check : rmw_write_check;
   assign sram_write_data = write_data ^ (inject_flip[63:0] & {64{armed}});
   assign sram_write_check = write_check ^ (inject_flip[71:64] & {8{armed}});
 
   // Local invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!full_capture || full_accept)
-        else $error("full capture into a busy write register");
-      assert (!rmw_start || rmw_idle)
-        else $error("read-modify-write start while one is in flight");
-      assert (!rmw_data_valid || rmw_phase == RMW_READING)
+      assert (32'(read_valid) + 32'(write_valid) + 32'(rmw_read) <= 1)
+        else $error("two users of the SRAM port at one edge");
+      assert (!rmw_data_valid || rmw_phase == RMW_WAIT)
         else $error("read-modify-write word without its read");
-      assert (!rmw_abort || !rmw_idle)
-        else $error("abort without a read-modify-write");
+      assert (!(rmw_phase == RMW_WRITE) || write_valid)
+        else $error("read-modify-write slot held past its write");
     end
   end
 
