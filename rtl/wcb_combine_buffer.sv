@@ -153,12 +153,17 @@ module wcb_combine_buffer
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic [7:0] merged_after;
+    logic [7:0] merged_kept;
     logic [7:0] row;
     logic       row_clk;
 
     // A round at the capture edge is not in the captured data, so it counts as merged
     assign merged_after = (capture[e] ? 8'd0 : entry_merged[e]) | ((merge[e] & (draining[e] | capture[e])) ? round_bytes : 8'd0);
-    assign freed[e] = written[e] & ~|merged_after;
+
+    // An entry is never captured at its own write edge, so the write edge can leave the
+    // capture out, which keeps the drain choice off the credit path
+    assign merged_kept = entry_merged[e] | ((merge[e] & draining[e]) ? round_bytes : 8'd0);
+    assign freed[e] = written[e] & ~|merged_kept;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -172,9 +177,9 @@ module wcb_combine_buffer
         entry_valid[e] <= round_bytes;
         entry_merged[e] <= 8'd0;
       end else if (written[e]) begin
-        allocated[e] <= |merged_after;
+        allocated[e] <= |merged_kept;
         draining[e] <= 1'b0;
-        entry_valid[e] <= merged_after;
+        entry_valid[e] <= merged_kept;
         entry_merged[e] <= 8'd0;
       end else begin
         draining[e] <= draining[e] | capture[e] | start[e];
@@ -284,6 +289,8 @@ module wcb_combine_buffer
         else $error("write of an entry that is not draining");
       assert (!rmw_start || rmw_due)
         else $error("read-modify-write start with no due entry");
+      assert ((written & capture) == 0)
+        else $error("entry captured at its own write edge");
     end
   end
 
