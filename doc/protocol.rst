@@ -8,8 +8,8 @@ bank with two small Murphi models before the buffer's RTL is written. The first,
 ``protocol/bank_messages.m``, treats the picker, the buffer and the SRAM port as
 agents that exchange messages in any order. The second,
 ``protocol/bank_pipeline.m``, steps the bank's pipeline one clock edge at a time
-with the registers and port priority of the specification. Both pass with the
-rules below, and the buffer's RTL must follow them.
+with the registers and port priority of the specification. Both pass, and the
+rules below are what they were checked with. The RTL must follow them exactly.
 
 Rules of one bank
 -----------------
@@ -42,51 +42,45 @@ At every edge the following holds for each bank::
 Rounds in flight are those in the round register, the partition's input
 register and the lane select register.
 
-Port
-~~~~
+Port schedule
+~~~~~~~~~~~~~
 
-The port has three registers that can ask for the SRAM: the read request
-register, the full write register and the read-modify-write sequence. In each
-cycle the port serves one of them at the next edge, in this priority:
+The SRAM port is granted one edge ahead. In the cycle before edge t the bank
+decides what the port does at edge t + 1 and loads the matching register at
+edge t, in this priority:
 
-1. the read request (``read_valid``), loaded from ``rq_valid`` at the edge
-   before,
-2. the full write register,
-3. the read-modify-write's write,
-4. the read-modify-write's read.
+1. A read request. ``rq_valid`` arrives in this cycle, the request register
+   loads at edge t and drives the SRAM address, and the SRAM reads at t + 1.
+2. A drain write. The write data are captured at edge t and written at t + 1.
+   An entry is ready to write when it is open and full, or when its
+   read-modify-write data have been registered. The read-modify-write's own
+   write goes ahead of any full entry, and among full entries the
+   lowest-numbered one wins.
+3. A read-modify-write read, when no other read-modify-write is in flight and a
+   partial open entry is due (free entries at or below the drain threshold, or
+   16 cycles without a merge). The address register loads at edge t.
 
-A captured write can therefore wait in its register while reads take the port.
+Because the decision uses ``rq_valid`` of the same cycle, a captured write never
+waits and a read never waits. A read-modify-write reads at edge a, registers the
+word at a + 1, holds the corrected word at a + 2 and can be captured at a + 3 at
+the earliest, so its write comes at a + 4 or later.
 
 Drains
 ~~~~~~
 
-An entry that is open and full is captured into the full write register at any
-edge at which the register is empty or is being written. The lowest-numbered
-full entry goes first. Capture takes the entry's bytes as they were before the
-edge and marks the entry draining.
-
-A partial open entry is due when the free entries are at or below the drain
-threshold or it has had no merge for 16 cycles. When the read-modify-write
-sequence is idle, the lowest-numbered due entry starts it. The sequence reads
-the row when the port allows (edge a), registers the word at a + 1, and in the
-next cycle lays the entry's valid bytes over the corrected word and loads the
-result into its write register at a + 2. That load is the read-modify-write's
-capture. The write follows when the port allows.
+A full entry is captured and written as soon as the port allows. A partial entry
+drains by read-modify-write, and the bank holds the read-modify-write slot from
+the edge that loads its address until its write edge. An entry that fills while
+its read-modify-write is in flight still waits for the read data and writes
+through the read-modify-write path.
 
 Capture clears the entry's merged bits. A round that merges into a draining
 entry sets the merged bits of its bytes, and this includes a round that merges
-at the capture edge itself. At the write edge the entry frees when no merged bit
-is set and no round merges at that edge. Otherwise it stays open, only its
-merged bytes stay valid, and its merged bits clear. A round that merges at the
-write edge returns one credit and the entry returns none.
-
-An entry that fills while its read-modify-write is pending, reading or waiting
-to write aborts the read-modify-write and goes the full-row way. The buffer
-raises the abort only in a cycle in which the port neither issues the
-read-modify-write's read nor its write. An abort while the read is in flight
-drops the word when it arrives, and the sequence stays busy until then. If the
-full write register cannot take the aborted entry at once, the entry waits as an
-open full entry.
+at the capture edge itself, since capture takes the entry as it was before that
+edge. At the write edge the entry frees when no merged bit is set and no round
+merges at that edge. Otherwise it stays open, only its merged bytes stay valid,
+and its merged bits clear. A round that merges at the write edge returns one
+credit and the entry returns none.
 
 Reads
 ~~~~~
@@ -101,26 +95,26 @@ Message model
 -------------
 
 ``bank_messages.m`` has three agents. The picker sends rounds while it has
-credits and takes credit returns. The buffer takes rounds, starts and drops
-drains and takes the port's replies. The port serves drain requests in order and
-serves reads. Each queue is in order, and the agents take turns in any order, so
-a message can wait in its queue for any time. Any open entry can start its drain
+credits and takes credit returns. The buffer takes rounds, starts drains and
+takes the port's replies. The port serves drain requests in order and serves
+reads. Each queue is in order, and the agents take turns in any order, so a
+message can wait in its queue for any time. Any open entry can start its drain
 at any step, which covers every threshold and idle timer setting. Draining is
 split by the message the entry waits for (``RmwWait``, ``RmwReady``,
 ``Writing``).
 
-============  ============  ==============================================
-Message       From, to      Accepted when
-============  ============  ==============================================
-Round         picker, buf   always (merge into its row's entry, or
-                            allocate a free entry)
-CreditReturn  buf, picker   the count stays at or below the depth
-Write         buf, port     always
-RmwRead       buf, port     always
-RmwData       port, buf     the named entry is in ``RmwWait`` and owns the
-                            sequence, or the sequence has been dropped
-WriteDone     port, buf     the named entry is in ``Writing``
-============  ============  ==============================================
+===============  ===========  ==========================================
+Message          From, to     Accepted when
+===============  ===========  ==========================================
+Round            picker, buf  always (merge into its row's entry, or
+                              allocate a free entry)
+CreditReturn     buf, picker  the count stays at or below the depth
+Write            buf, port    always
+RmwRead          buf, port    always
+RmwData          port, buf    the named entry is in ``RmwWait`` and owns
+                              the read-modify-write slot
+WriteDone        port, buf    the named entry is in ``Writing``
+===============  ===========  ==========================================
 
 Any other message in a state is an error. A read is one step that looks up the
 buffer and reads the SRAM, because the request touches no state of the bank
@@ -134,13 +128,12 @@ read request arriving at the partition (or none), a round issued by the picker
 (or none, and only with a credit), and the idle timer or threshold of one
 partial entry (or none). The state holds the credit count, the round register,
 the partition's input and lane select registers, ``crd_return``, the entries
-(row, byte-valid bits, merged bits, data, state and kind of drain), the read
-request register, the full write register, the read-modify-write sequence with
-its word registers and write register, and the SRAM. The port part follows the
-bank port RTL signal for signal (``full_go``, ``rmw_go``, ``rmw_issue``,
-``rmw_load``, ``rmw_abort``, the discard flag and the phases). Fields of idle
-registers and free entries are undefined so that they do not multiply the
-states.
+(row, byte-valid bits, merged bits, data, state and drain phase), the read
+request register, the write register, the read-modify-write slot and its word,
+and the SRAM. The drain phases of a read-modify-write follow the port's
+sequence: address loaded, SRAM read done, word registered, corrected word held,
+captured. Fields of idle registers and free entries are undefined so that they
+do not multiply the states.
 
 The model keeps the full round pipeline from the picker to the buffer, so the
 credit loop is 7 cycles as in the design. It leaves out these stages, because
@@ -157,8 +150,8 @@ they hold no state that the protocol reads or writes:
   edge.
 
 The idle timer and the threshold are an input that may start a
-read-modify-write for any partial open entry in any cycle in which the sequence
-is idle. This covers every threshold and every timer value.
+read-modify-write for any partial open entry in any cycle in which the port and
+the slot allow it. This covers every threshold and every timer value.
 
 Properties
 ----------
@@ -167,9 +160,9 @@ Properties
 Property                                               Messages   Pipeline
 =====================================================  =========  =========
 No message arrives in a state that does not expect it  yes        n/a
-No read-modify-write word arrives without its read     yes        yes
 At most one entry per row                              yes        yes
-A drain request or write register names its own entry  yes        yes
+A drain request names its own entry and row            yes        yes
+One user of the SRAM port per edge                     n/a        yes
 One read-modify-write in flight                        yes        yes
 Credits plus in flight plus allocated equal the depth  yes        yes
 Every read returns the rounds merged before its read   yes        yes
@@ -201,8 +194,8 @@ distribution's package of that name.
 ==============  ==========  ===========  =========
 Model           States      Rules fired  Run time
 ==============  ==========  ===========  =========
-bank_messages   479,712     2,145,808    10 s
-bank_pipeline   765,600     3,242,592    63 s
+bank_messages   320,224     1,357,456    6 s
+bank_pipeline   380,288     1,705,216    32 s
 ==============  ==========  ===========  =========
 
 What the models leave out
@@ -217,127 +210,119 @@ What the models leave out
 * Reset and the clear sequence. The SRAM starts as the clear leaves it.
 * Which rows of a warp form a round, and the highest lane winning a byte. The
   reference model covers both.
-* In the message model, an abort after the read-modify-write's write has been
-  sent. The pipeline model covers the abort from every phase.
 * The order of a store and a later read at the ports, which the specification
   states separately. The models check the bank side of it.
 
 Decisions
 ---------
 
-The plan left these open. The models were checked with the choices below.
+The plan left these open. The models were checked with the choices below, and
+the RTL follows them.
 
 1. ``crd_return`` at edge t holds the merges and frees of edge t. The picker's
    count takes it at t + 1.
 2. An entry freed at edge t can be allocated from edge t + 1.
-3. A round that merges at a capture edge sets merged bits. A round that merges
+3. A round that merges at the capture edge sets merged bits. A round that merges
    at the write edge keeps the entry open and returns one credit only.
-4. Full writes go ahead of the read-modify-write's write, and a captured write
-   may wait behind reads in its register.
-5. The read-modify-write is captured when its word is loaded, two edges after
-   its SRAM read, with the entry's bytes of that moment.
-6. An entry that fills during its read-modify-write aborts it. The abort is
-   held off in a cycle that issues the sequence's read or write.
-7. The lowest-numbered free entry is allocated, the lowest-numbered full entry
-   is captured first, and the lowest-numbered due entry starts the next
-   read-modify-write.
+4. The port decision for edge t + 1 is made in the cycle before edge t from
+   ``rq_valid`` of that cycle, so the write register is loaded only when the
+   port is its own at the next edge.
+5. The read-modify-write slot is held from its address register to its write
+   edge. Its write goes ahead of full entries, so full rows cannot starve it.
+6. An entry that fills during its read-modify-write still waits for the read
+   data.
+7. The lowest-numbered free entry is allocated, and the lowest-numbered full
+   entry is written first.
+
+We also checked a second port scheme in an earlier version of the pipeline
+model. In it a captured full write waits in its register behind reads, full
+writes go ahead of the read-modify-write's write, and a read-modify-write whose
+entry fills is aborted and the entry is written as a full row. That scheme
+passed only with one more rule, and its counterexample is worth keeping as a
+test. A writes one byte and B the other byte of row r, accepted at edges 0 and
+1. A allocates at edge 5, its read-modify-write is started at edge 6 and B fills
+the entry at edge 6. If the abort is taken in the cycle before edge 7, in which
+the port also issues the read, the read still goes out and its word arrives two
+edges later with no read-modify-write waiting for it. The abort has to wait a
+cycle and drop the word instead. We kept the scheme above, which grants the port
+one edge ahead, never lets a captured write wait and needs no abort.
 
 Counterexamples
 ---------------
 
-One counterexample was found in the design. The bank port drops a pending
-read-modify-write on an abort in the same cycle in which it issues the read
-(pipeline variant 7 below). The read still goes out, and two edges later its
-word is offered while the sequence is idle, which the port's own assertion
-reports as a word without its read. We hold the abort off in the issue cycle, as
-stated above. Changing the port so that the issue wins and the abort sets the
-discard flag would fix it as well.
+The models of the chosen design found no counterexample. Each known-bad variant
+below is set by the model's ``FAULT`` constant, and ``make model-bad`` checks that every one
+fails on its own property (listed in ``protocol/faults.list``). The target
+passes only when all of them are caught. Each trace is a test for the testbench,
+and ``tests/cases/protocol_cases.json`` holds their stores on bank 5, row 42,
+with the row that must be read at the end. The reference model's test replays
+them with a drain after every warp and with one drain at the end.
 
-Each known-bad variant below is set by the model's ``FAULT`` constant, and
-``make model-bad`` checks that every one fails on its own property (listed in
-``protocol/faults.list``). The target passes only when all of them are caught.
-Each trace is a test for the testbench, and ``tests/cases/protocol_cases.json``
-holds their stores on bank 5, row 42, with the row that must be read at the
-end. The reference model's test replays them with a drain after every warp and
-with one drain at the end.
+Pipeline traces are given in the design's edge numbers, with the first round
+accepted at the store port at edge 0, and row r and bytes 0 and 1 stand for any
+row and any two bytes of it.
 
-==========  ===============================  ==================================
-Variant     Fault                            Property that fails
-==========  ===============================  ==================================
-messages 1  no merged bits                   SRAM holds the last merged value
-messages 2  two credits for a merge into a   credits add up to the depth
-            ``Writing`` entry
-messages 3  entry frees at capture           drain request names its own entry
-messages 4  full write while the             no unexpected message (``RmwData``
-            read-modify-write read is out,   for an entry not waiting for it)
-            word not dropped
-pipeline 1  no merged bits                   every byte is held by its entry
-                                             or by the SRAM
-pipeline 2  two credits for a merge at the   credits add up to the depth
-            write edge
-pipeline 3  read lookup at the merge stage   read returns what was merged
-            (strict check)                   before its SRAM read
-pipeline 4  no credit for a merge into a     credits add up to the depth
-            draining entry
-pipeline 5  read lookup at the merge stage   read returns no byte older than
-            (window check)                   its SRAM read
-pipeline 6  discard flag never cleared       every credit comes back
-pipeline 7  abort in the read's issue cycle  no word without its read
-==========  ===============================  ==================================
+==================  =========================  ==================================
+Variant             Fault                      Property that fails
+==================  =========================  ==================================
+messages 1          no merged bits             SRAM holds the last merged value
+messages 2          two credits for a merge    credits add up to the depth
+                    into a ``Writing`` entry
+messages 3          entry frees at capture     drain request names its own entry
+messages 4          full write while the       no unexpected message (``RmwData``
+                    read-modify-write is out   for a ``Writing`` entry)
+pipeline 1          no merged bits             every byte is held by its entry
+                                               or by the SRAM
+pipeline 2          two credits for a merge    credits add up to the depth
+                    at the write edge
+pipeline 3          read lookup at the merge   read returns what was merged
+                    stage (strict check)       before its SRAM read
+pipeline 4          no credit for a merge      credits add up to the depth
+                    into a draining entry
+pipeline 5          read lookup at the merge   read returns no byte older than
+                    stage (window check)       its SRAM read
+pipeline 6          slot never released        every credit comes back
+==================  =========================  ==================================
 
-The pipeline traces are given in the design's edge numbers, with the first round
-accepted at the store port at edge 0. Row r and bytes 0 and 1 stand for any row
-and any two bytes of it, and no read is taken unless stated.
+Pipeline 1, a store lost at the capture edge. Round A writes bytes 0 and 1 of
+row r and is accepted at edge 0. Round B writes byte 0 of row r and is accepted
+at edge 1. A allocates at edge 5 and is captured at edge 6, B merges at edge 6,
+and the write at edge 7 must leave the entry open with byte 0 valid. Without
+merged bits the entry frees and B is lost.
 
-Pipeline 1, a store lost at the capture edge (the design review's DR-2). Round A
-writes the whole of row r and is accepted at edge 0. Round B writes byte 0 of
-row r and is accepted at edge 1. A allocates at edge 5 and is captured at edge
-6, B merges at edge 6, and the write at edge 7 must leave the entry open with
-byte 0 valid. Without merged bits the entry frees and B is lost.
+Pipeline 2, a second credit at the write edge. A writes the whole of row r at
+edge 0 and B writes byte 0 of row r at edge 2. A is captured at edge 6 and B
+merges at edge 7, A's write edge. ``crd_return`` must be 1 after edge 7 and the
+entry stays allocated. Returning 2 lets the picker overfill the buffer.
 
-Pipeline 2, a second credit at the write edge (DR-3). A writes the whole of row
-r at edge 0 and B writes byte 0 of row r at edge 2. A is captured at edge 6 and
-B merges at edge 7, A's write edge. ``crd_return`` must be 1 after edge 7 and
-the entry stays allocated. Returning 2 lets the picker overfill the buffer.
+Pipeline 4, a credit leaked on a merge into a draining entry. A writes one byte
+of row r at edge 0 and B writes another byte of row r at edge 2. A allocates at
+edge 5, its read-modify-write address loads at edge 6 (threshold or idle timer),
+and B merges at edge 7 while A drains. ``crd_return`` must be 1 after edge 7.
 
-Pipeline 4, a credit leaked on a merge into a draining entry (DR-3). A writes
-the whole of row r at edge 0 and B writes byte 0 of row r at edge 1. A is
-captured at edge 6 and B merges at edge 6. ``crd_return`` must be 1 after
-edge 6.
-
-Pipeline 5, the read that misses a written entry (DR-1). B writes the whole of
-row r and is accepted at edge 1, allocates at edge 6, is captured at edge 7, and
-is written and freed at edge 8. A read of row r accepted at the top at edge 4
-reads the SRAM at edge 7, and no read is accepted at edge 5, so the write goes
-at edge 8. A lookup made at the merge stage, in the cycle before edge 9, finds
-no entry and returns the row without B. With the lookup at the SRAM address
-cycle the read returns B.
+Pipeline 5, the read that misses a written entry (the case of the design review,
+DR-1). A and B together fill row r and are accepted at edges 0 and 1, so the
+entry is full after edge 6. A read of row r accepted at the top at edge 4 reads
+the SRAM at edge 7. No read is accepted at edge 5, so the entry is captured at
+edge 7 and written and freed at edge 8. A lookup made at the merge stage, in the cycle before edge 9,
+finds no entry and returns the old row without A and B. With the lookup at the
+SRAM address cycle the read returns A and B.
 
 Pipeline 3 is the same fault seen from the other side. A round that merges at
-the edge of a read's SRAM read is returned through the late lookup, so the read
-no longer returns exactly the rounds merged before its SRAM read. The ports
-would not show this alone, since such a round was accepted before the read, but
-it breaks the rule that the testbench's scoreboard uses.
+or after a read's SRAM read edge, but before its late lookup, is returned
+through that lookup, so the read no longer returns exactly the rounds merged
+before its SRAM read. The ports would not show this alone, since such a round was accepted
+before the read, but it breaks the rule that the testbench's scoreboard uses.
 
-Pipeline 7, the abort in the issue cycle. A writes byte 0 and B writes byte 1 of
-row r, accepted at edges 0 and 1. A allocates at edge 5. At edge 6 its
-read-modify-write starts (threshold or idle timer) and B fills the entry. The
-port's read goes out at edge 7, and the cycle before that edge is the first in
-which the buffer sees the full entry. The abort must wait a cycle and turn into
-a discard. The
-testbench covers it with a partial row completed by the next warp while the
-drain threshold is at its largest value, so that every partial row starts a
-read-modify-write at once.
+Messages 4, an entry written early. A writes byte 1 of row r and allocates, its
+read-modify-write read is sent, and B fills byte 0. If the full entry is written
+directly, the read data come back for an entry that is already being written and
+the slot is released with a read still outstanding. The testbench covers it with
+a partial row that is completed by the next warp while its read-modify-write is
+in flight.
 
-Messages 4, a word for an entry that no longer waits. A writes byte 1 of row r
-and allocates, its read-modify-write read is sent, and B fills byte 0. If the
-full entry is written without marking the read's word to be dropped, the word
-comes back for an entry that is already being written and the sequence is
-released with a read still outstanding.
-
-Pipeline 6 is the deadlock check's own test. With the discard flag never
-cleared, the sequence stays busy after its first abort, partial rows never drain
-and the credits never come back.
+Pipeline 6 is the deadlock check's own test. With the slot never released, the
+second partial row never drains and the credits never come back.
 
 Rumur's threads can make a rerun find a different trace of the same length. The
 traces above were checked by hand against the rules.

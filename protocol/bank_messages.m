@@ -62,7 +62,6 @@ var
   entry: array [Slot] of Entry;
   rmw_busy: boolean;
   rmw_slot: Slot;
-  rmw_discard: boolean;
   rmw_data: Data;
   sram: array [Row] of Data;
 
@@ -211,7 +210,6 @@ begin
   endfor;
   rmw_busy := false;
   undefine rmw_slot;
-  rmw_discard := false;
   undefine rmw_data;
   undefine rounds;
   rounds.count := 0;
@@ -372,25 +370,6 @@ begin
     give_credit(1);
   endif;
 end;
-
--- An entry that fills before its read-modify-write is captured drops it and
--- goes the full-row way. A read still out is dropped when its word arrives.
-rule "buffer drops a read-modify-write"
-  (entry[i].status = RmwWait | entry[i].status = RmwReady) & full(entry[i]) & FAULT != 4
-==>
-begin
-  if entry[i].status = RmwWait then
-    rmw_discard := true;
-  else
-    rmw_busy := false;
-    undefine rmw_data;
-  endif;
-  undefine rmw_slot;
-  entry[i].status := Open;
-  for b: Byte do
-    entry[i].merged[b] := false;
-  endfor;
-end;
 end;
 
 rule "buffer takes a reply"
@@ -406,22 +385,17 @@ begin
 
   switch m.kind
   case RmwDataMsg:
-    if rmw_busy & rmw_discard then
-      rmw_busy := false;
-      rmw_discard := false;
-    else
-      if entry[i].status != RmwWait | !rmw_busy | rmw_slot != i then
-        error "buffer: read-modify-write data for an entry not waiting for it";
-      endif;
-      rmw_data := m.data;
-      entry[i].status := RmwReady;
+    if entry[i].status != RmwWait | !rmw_busy | rmw_slot != i then
+      error "buffer: read-modify-write data for an entry not waiting for it";
     endif;
+    rmw_data := m.data;
+    entry[i].status := RmwReady;
 
   case WriteDoneMsg:
     if entry[i].status != Writing then
       error "buffer: write done for an entry not being written";
     endif;
-    if rmw_busy & !rmw_discard & rmw_slot = i then
+    if rmw_busy & rmw_slot = i then
       rmw_busy := false;
       undefine rmw_slot;
       undefine rmw_data;
@@ -510,7 +484,7 @@ invariant "a drain message names its own entry and row"
 
 invariant "one read-modify-write in flight"
   forall i: Slot do
-    (entry[i].status = RmwWait | entry[i].status = RmwReady) -> (rmw_busy & !rmw_discard & rmw_slot = i)
+    (entry[i].status = RmwWait | entry[i].status = RmwReady) -> (rmw_busy & rmw_slot = i)
   endforall;
 
 -- Credits

@@ -22,12 +22,13 @@ type
   Data: array [Byte] of Value;
 
   Status: enum { Free, Open, Draining };
-  Drain: enum { FullWrite, Rmw };
-  RmwPhase: enum { Idle, Pending, Reading, Writing };
+  -- RmwRead: address loaded, RmwWait: SRAM read done, RmwHold: word registered,
+  -- RmwReady: corrected word held for the capture
+  Phase: enum { RmwRead, RmwWait, RmwHold, RmwReady, Captured };
 
   Entry: record
     status: Status;
-    drain: Drain;
+    phase: Phase;
     row: Row;
     valid: Bytes;
     merged: Bytes;
@@ -52,13 +53,6 @@ type
     data: Data;
   end;
 
-  -- SRAM word of a read-modify-write: fetched at the read edge, registered
-  -- one edge later, and valid to the buffer in the cycle after that
-  RmwWord: record
-    valid: boolean;
-    data: Data;
-  end;
-
   LateRead: record
     valid: boolean;
     row: Row;
@@ -73,21 +67,16 @@ var
   -- round register (edge 2), partition input register (3), lane select register (4)
   stage: array [2..4] of Round;
 
-  -- buffer
+  -- partition
   returned: Returns;
   entry: array [Slot] of Entry;
-
-  -- port
   read_request: Request;
-  full_write: WriteRegister;
-  rmw_phase: RmwPhase;
+  write_register: WriteRegister;
+  rmw_busy: boolean;
   rmw_slot: Slot;
-  rmw_discard: boolean;
-  rmw_fetch: RmwWord;
-  rmw_word: RmwWord;
-  rmw_write_data: Data;
+  rmw_data: Data;
 
-  -- read data pipeline, used only by the late-lookup variants
+  -- read data pipeline, used only by the late-lookup variant
   late: array [1..2] of LateRead;
 
   sram: array [Row] of Data;
@@ -105,12 +94,6 @@ procedure clear_entry(var e: Entry);
 begin
   undefine e;
   e.status := Free;
-end;
-
-procedure clear_word(var w: RmwWord);
-begin
-  undefine w;
-  w.valid := false;
 end;
 
 function full(e: Entry): boolean;
@@ -153,15 +136,33 @@ begin
   return DEPTH;
 end;
 
-function rmw_owns(i: Slot): boolean;
+function write_ready(i: Slot): boolean;
 begin
-  return (rmw_phase = Pending | rmw_phase = Writing | (rmw_phase = Reading & !rmw_discard))
-       & rmw_slot = i;
+  return (entry[i].status = Open & full(entry[i]))
+       | (entry[i].status = Draining & entry[i].phase = RmwReady);
 end;
 
-function can_start_rmw(i: Slot): boolean;
+-- The finished read-modify-write goes first so that full rows cannot starve it.
+function pick_write(): SlotOrNone;
 begin
-  return rmw_phase = Idle & entry[i].status = Open & !full(entry[i]);
+  if rmw_busy & write_ready(rmw_slot) then
+    return rmw_slot;
+  endif;
+  for i: Slot do
+    if write_ready(i) then
+      return i;
+    endif;
+  endfor;
+  return DEPTH;
+end;
+
+function can_start_rmw(i: Slot; reading: boolean): boolean;
+begin
+  return !reading
+       & pick_write() = DEPTH
+       & !rmw_busy
+       & entry[i].status = Open
+       & !full(entry[i]);
 end;
 
 -- Byte values a read returns when its lookup and SRAM read see the current state
@@ -228,14 +229,11 @@ begin
   endfor;
   undefine read_request;
   read_request.valid := false;
-  undefine full_write;
-  full_write.valid := false;
-  rmw_phase := Idle;
+  undefine write_register;
+  write_register.valid := false;
+  rmw_busy := false;
   undefine rmw_slot;
-  rmw_discard := false;
-  clear_word(rmw_fetch);
-  clear_word(rmw_word);
-  undefine rmw_write_data;
+  undefine rmw_data;
   for k := 1 to 2 do
     undefine late[k];
     late[k].valid := false;
@@ -252,35 +250,30 @@ end;
 
 -- Inputs of one cycle: a read request reaching the partition (read_row),
 -- a round issued by the picker (round_row, round_mask, round_value) and
--- the idle timer or threshold of a partial entry (start).  ROWS and DEPTH
+-- the idle timer or threshold of a partial entry (expire).  ROWS and DEPTH
 -- mean none.  A round without a credit waits in the picker, which is the
 -- same as not offering it, so the picker holds no round of its own.
 ruleset read_row: RowOrNone;
         round_row: RowOrNone; round_mask: MaskCode; round_value: Value;
-        start: SlotOrNone do
+        expire: SlotOrNone do
 rule "clock edge"
   (round_row != ROWS | (round_mask = 1 & round_value = 0))
   & (round_row = ROWS | credits > 0)
-  & (start = DEPTH | can_start_rmw(start))
+  & (expire = DEPTH | can_start_rmw(expire, read_row != ROWS))
 ==>
 var
   incoming: Round;
   merge: Round;
   hit: SlotOrNone;
   target: SlotOrNone;
-  read_issue: boolean;
-  full_go: boolean;
-  rmw_go: boolean;
-  rmw_issue: boolean;
-  rmw_load: boolean;
-  abort: boolean;
   written: SlotOrNone;
+  rmw_reading: SlotOrNone;
+  rmw_waiting: SlotOrNone;
+  rmw_holding: SlotOrNone;
   capture: SlotOrNone;
   was_draining: boolean;
   give_back: Returns;
   take: boolean;
-  data_valid: boolean;
-  owner: SlotOrNone;
   row: Row;
 begin
   clear_round(incoming);
@@ -293,48 +286,27 @@ begin
     incoming.value := round_value;
   endif;
 
-  owner := DEPTH;
-  if rmw_phase != Idle then
-    owner := rmw_slot;
-  endif;
-
-  -- port control in the cycle before the edge
-  read_issue := read_request.valid;
-  full_go := full_write.valid & !read_issue;
-  rmw_go := rmw_phase = Writing & !read_issue & !full_write.valid;
-  rmw_issue := rmw_phase = Pending & !read_issue & !full_write.valid;
-
-  assert !rmw_word.valid | rmw_phase = Reading "read-modify-write word without its read";
-
-  -- A read-modify-write whose entry has filled is dropped and the entry goes
-  -- the full-row way. The abort waits while the port issues the read or the
-  -- write, because an abort in the issue cycle leaves a word in flight with
-  -- no read-modify-write to take it.
-  abort := false;
-  if (rmw_phase = Pending | rmw_phase = Writing | (rmw_phase = Reading & !rmw_discard))
-     & full(entry[owner]) & !rmw_go & (!rmw_issue | FAULT = 7) then
-    abort := true;
-  endif;
-  rmw_load := rmw_phase = Reading & rmw_word.valid & !rmw_discard & !abort;
-
+  -- decisions from the state before the edge
   written := DEPTH;
-  if full_go then
-    written := full_write.slot;
-  elsif rmw_go then
-    written := owner;
-  endif;
-
-  capture := DEPTH;
-  if !full_write.valid | full_go then
-    if abort then
-      capture := owner;
-    else
-      for i: Slot do
-        if capture = DEPTH & entry[i].status = Open & full(entry[i]) then
-          capture := i;
-        endif;
-      endfor;
+  rmw_reading := DEPTH;
+  rmw_waiting := DEPTH;
+  rmw_holding := DEPTH;
+  for i: Slot do
+    if entry[i].status = Draining & entry[i].phase = RmwRead then
+      rmw_reading := i;
     endif;
+    if entry[i].status = Draining & entry[i].phase = RmwWait then
+      rmw_waiting := i;
+    endif;
+    if entry[i].status = Draining & entry[i].phase = RmwHold then
+      rmw_holding := i;
+    endif;
+  endfor;
+  if !read_request.valid & write_register.valid then
+    written := write_register.slot;
+  endif;
+  if read_request.valid | write_register.valid then
+    rmw_reading := DEPTH;
   endif;
 
   merge := stage[4];
@@ -348,10 +320,15 @@ begin
     endif;
   endif;
 
+  capture := DEPTH;
+  if read_row = ROWS then
+    capture := pick_write();
+  endif;
+
   give_back := 0;
 
-  -- SRAM port
-  if read_issue then
+  -- SRAM port: read, drain write or read-modify-write read
+  if read_request.valid then
     row := read_request.row;
     if FAULT = 3 | FAULT = 5 then
       late[1].valid := true;
@@ -361,10 +338,10 @@ begin
     else
       assert check_read(row, sram[row], memory[row]) "read returns what was merged before its SRAM read";
     endif;
-  elsif full_go then
-    sram[entry[written].row] := full_write.data;
-  elsif rmw_go then
-    sram[entry[written].row] := rmw_write_data;
+  elsif written != DEPTH then
+    sram[entry[written].row] := write_register.data;
+  elsif rmw_reading != DEPTH then
+    rmw_data := sram[entry[rmw_reading].row];
   endif;
 
   -- late lookup, two edges after the SRAM read
@@ -376,97 +353,43 @@ begin
       assert check_window(late[2].row, late[2].sram, late[2].expect) "read returns no byte older than its SRAM read";
     endif;
     late[2] := late[1];
-    if !read_issue then
+    if !read_request.valid then
       undefine late[1];
       late[1].valid := false;
     endif;
   endif;
 
-  -- read-modify-write word: fetched at the read edge, then registered
-  data_valid := rmw_word.valid;
-  if rmw_load then
-    for b: Byte do
-      if entry[owner].valid[b] then
-        rmw_write_data[b] := entry[owner].data[b];
-      else
-        rmw_write_data[b] := rmw_word.data[b];
-      endif;
-      entry[owner].merged[b] := false;
-    endfor;
+  -- read-modify-write progress
+  if rmw_holding != DEPTH then
+    entry[rmw_holding].phase := RmwReady;
   endif;
-  rmw_word := rmw_fetch;
-  if rmw_issue then
-    rmw_fetch.valid := true;
-    rmw_fetch.data := sram[entry[owner].row];
-  else
-    clear_word(rmw_fetch);
+  if rmw_waiting != DEPTH then
+    entry[rmw_waiting].phase := RmwHold;
+  endif;
+  if rmw_reading != DEPTH then
+    entry[rmw_reading].phase := RmwWait;
   endif;
 
-  -- read-modify-write sequence
-  switch rmw_phase
-  case Idle:
-    if start != DEPTH then
-      rmw_phase := Pending;
-      rmw_slot := start;
-      entry[start].status := Draining;
-      entry[start].drain := Rmw;
-    endif;
-  case Pending:
-    if abort then
-      rmw_phase := Idle;
-    elsif rmw_issue then
-      rmw_phase := Reading;
-    endif;
-  case Reading:
-    if data_valid then
-      if rmw_load then
-        rmw_phase := Writing;
-      elsif !(FAULT = 6 & rmw_discard) then
-        rmw_phase := Idle;
-      endif;
-      if FAULT != 6 then
-        rmw_discard := false;
-      endif;
-    elsif abort then
-      rmw_discard := true;
-    endif;
-  case Writing:
-    if rmw_go | abort then
-      rmw_phase := Idle;
-    endif;
-  endswitch;
-  if rmw_phase = Idle then
-    undefine rmw_slot;
-    undefine rmw_write_data;
-  elsif rmw_phase != Writing then
-    undefine rmw_write_data;
-  endif;
-
-  -- an aborted entry that the full write register cannot take yet waits open
-  if abort & capture != owner then
-    entry[owner].status := Open;
-    undefine entry[owner].drain;
-    for b: Byte do
-      entry[owner].merged[b] := false;
-    endfor;
-  endif;
-
-  -- full write register
+  -- capture for next edge's write, from the entry before any merge at this edge
   if capture != DEPTH then
-    full_write.valid := true;
-    full_write.slot := capture;
-    full_write.data := entry[capture].data;
-    entry[capture].status := Draining;
-    entry[capture].drain := FullWrite;
+    write_register.valid := true;
+    write_register.slot := capture;
     for b: Byte do
+      if entry[capture].valid[b] then
+        write_register.data[b] := entry[capture].data[b];
+      else
+        write_register.data[b] := rmw_data[b];
+      endif;
       entry[capture].merged[b] := false;
     endfor;
-  elsif full_go then
-    undefine full_write;
-    full_write.valid := false;
+    entry[capture].status := Draining;
+    entry[capture].phase := Captured;
+  else
+    undefine write_register;
+    write_register.valid := false;
   endif;
 
-  -- merge or allocate, after any capture at this edge
+  -- merge or allocate
   if hit != DEPTH then
     was_draining := entry[hit].status = Draining;
     for b: Byte do
@@ -504,7 +427,7 @@ begin
   if written != DEPTH then
     if FAULT != 1 & any_merged(entry[written]) then
       entry[written].status := Open;
-      undefine entry[written].drain;
+      undefine entry[written].phase;
       for b: Byte do
         entry[written].valid[b] := entry[written].merged[b];
         entry[written].merged[b] := false;
@@ -519,6 +442,19 @@ begin
       clear_entry(entry[written]);
       give_back := give_back + 1;
     endif;
+    if FAULT != 6 & rmw_busy & rmw_slot = written then
+      rmw_busy := false;
+      undefine rmw_slot;
+      undefine rmw_data;
+    endif;
+  endif;
+
+  -- start a read-modify-write
+  if expire != DEPTH then
+    entry[expire].status := Draining;
+    entry[expire].phase := RmwRead;
+    rmw_busy := true;
+    rmw_slot := expire;
   endif;
 
   -- read request register, drives the SRAM address in the next cycle
@@ -550,15 +486,21 @@ invariant "one entry per row"
     i = j | entry[i].status = Free | entry[j].status = Free | entry[i].row != entry[j].row
   endforall endforall;
 
-invariant "full write register belongs to its entry"
+invariant "one user of the SRAM port per edge"
+  (read_request.valid ? 1 : 0) + (write_register.valid ? 1 : 0)
+  + (exists i: Slot do entry[i].status = Draining & entry[i].phase = RmwRead endexists ? 1 : 0) <= 1;
+
+invariant "write register belongs to a captured entry"
   forall i: Slot do
-    (entry[i].status = Draining & entry[i].drain = FullWrite)
-    = (full_write.valid & full_write.slot = i)
+    (entry[i].status = Draining & entry[i].phase = Captured)
+    = (write_register.valid & write_register.slot = i)
   endforall;
 
-invariant "read-modify-write belongs to its entry"
+invariant "one read-modify-write in flight"
   forall i: Slot do
-    (entry[i].status = Draining & entry[i].drain = Rmw) = rmw_owns(i)
+    (entry[i].status = Draining & (entry[i].phase = RmwRead | entry[i].phase = RmwWait
+                                    | entry[i].phase = RmwHold | entry[i].phase = RmwReady))
+    -> (rmw_busy & rmw_slot = i)
   endforall;
 
 -- Credits
@@ -582,7 +524,7 @@ invariant "SRAM holds the last merged value once idle"
   -> forall r: Row do forall b: Byte do sram[r][b] = memory[r][b] endforall endforall;
 
 -- Progress: from every state some sequence of inputs (reads stopping)
--- lets a waiting round issue and returns every credit
+-- lets the waiting round issue and returns every credit
 
 liveness "a waiting round can issue"
   credits > 0;
