@@ -1,17 +1,91 @@
 {
   "top": "wcb_partition",
-  "files": ["rtl/wcb_pkg.sv", "rtl/wcb_clock_gate.sv", "rtl/wcb_sram_data.sv", "rtl/wcb_sram_check.sv", "rtl/wcb_partition.sv"],
+  "files": [
+    "rtl/wcb_pkg.sv",
+    "rtl/wcb_clock_gate.sv",
+    "rtl/wcb_sram_data.sv",
+    "rtl/wcb_sram_check.sv",
+    "rtl/wcb_hsiao_encode.sv",
+    "rtl/wcb_hsiao_decode.sv",
+    "rtl/wcb_lane_select.sv",
+    "rtl/wcb_combine_buffer.sv",
+    "rtl/wcb_bank_port.sv",
+    "rtl/wcb_read_merge.sv",
+    "rtl/wcb_bank.sv",
+    "rtl/wcb_partition.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "wcb_tb", "instance": "dut.u_part0",
-            "files": ["rtl/wcb_sync.sv", "rtl/wcb_reset_sync.sv", "rtl/wcb_top.sv", "tb/wcb_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wcb_tb",
+    "instance": "dut.u_part0",
+    "files": [
+      "rtl/wcb_sync.sv",
+      "rtl/wcb_reset_sync.sv",
+      "rtl/wcb_domain_reset.sv",
+      "rtl/wcb_store_port.sv",
+      "rtl/wcb_intake.sv",
+      "rtl/wcb_picker.sv",
+      "rtl/wcb_read_port.sv",
+      "rtl/wcb_error_log.sv",
+      "rtl/wcb_clear.sv",
+      "rtl/wcb_config_sync.sv",
+      "rtl/wcb_ring_node.sv",
+      "rtl/wcb_ring_core_bridge.sv",
+      "rtl/wcb_top.sv",
+      "tb/wcb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=conflicts",
+      "+test=multirow",
+      "+test=partial_rmw",
+      "+test=read_race",
+      "+test=back_to_back",
+      "+test=fill_later",
+      "+test=errors",
+      "+test=ring_counters",
+      "+test=resets",
+      "+test=uninit"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/wcb_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/wcb_partition/setup.tcl", "sdc": ["constraints/wcb_partition_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["SECDED and Hsiao Codes", "Syndrome Decoding"]}
+  "flow": {
+    "config": "flow/wcb_partition/setup.tcl",
+    "sdc": [
+      "constraints/wcb_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "SECDED and Hsiao Codes",
+      "Syndrome Decoding"
+    ]
+  }
 }
