@@ -51,8 +51,8 @@ module wcb_bank_port (
 
   rmw_phase_t rmw_phase;
 
-  // Grant for the next edge; rq_valid of this cycle is in it on purpose, so that a
-  // loaded write register always owns the port at the following edge
+  // Grant for the next edge. It takes rq_valid straight from the pin, because a write
+  // register may only be loaded when the port is its own at the following edge.
   assign rmw_capture = ~request_valid & (rmw_phase == RMW_READY);
   assign full_capture = ~request_valid & (rmw_phase != RMW_READY) & full_ready;
   assign rmw_start = ~request_valid & ~full_ready & (rmw_phase == RMW_IDLE) & rmw_due;
@@ -177,7 +177,7 @@ module wcb_bank_port (
     write_check <= capture_check ^ poison;
   end
 
-  // SRAM port; nothing is read or written while rst_n is low
+  // SRAM port, idle while rst_n is low
   assign read_issue = read_valid & rst_n;
   assign rmw_issue = rmw_read & rst_n;
   assign sram_write = write_valid & rst_n;

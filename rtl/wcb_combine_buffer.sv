@@ -2,7 +2,7 @@
 // into the entry of its row, open or draining, or else allocates the lowest free entry. The port
 // captures the lowest open full entry for a direct write, or starts a read-modify-write of a due
 // partial entry. Merges after a capture set merged bits, and at the write edge the entry frees
-// only if none is set; otherwise it stays open with just those bytes valid.
+// only if none is set. Otherwise it stays open with just those bytes valid.
 module wcb_combine_buffer
   import wcb_pkg::*;
 (

@@ -128,7 +128,7 @@ module wcb_read_merge (
     assign merged[8*k +: 8] = syndrome_lookup_bytes[k] ? syndrome_lookup_data[8*k +: 8] : sram_word[8*k +: 8];
   end
 
-  // RMW word to the bank port
+  // Read-modify-write word to the bank port
   assign rmw_data_valid = syndrome_rmw;
   assign rmw_data = corrected;
   assign rmw_uncorrectable = uncorrectable;
