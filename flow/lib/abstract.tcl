@@ -2,18 +2,30 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set source_stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "place"}]
-open_stage $source_stage
 set dir [stage_dir abstract]
 set corner [lindex $corners 0]
 
-# The SDC's driving cells are taken off, because the timing model would add the clock
-# port's driver to every arc and so read hold at the top too kindly.
-set_drive 0 [all_inputs]
+# The views are timed from a copy of the SDC without its driving cells, because the
+# timing model would add the clock port's driver to every arc and so read hold at the top
+# too kindly. The copy takes every SDC beside the first, which it may source.
+set sdc_dir $dir/sdc_$corner
+file mkdir $sdc_dir
+foreach file [glob [file dirname [lindex $sdc_files 0]]/*.sdc] {
+  set in [open $file]
+  set lines [lsearch -all -inline -not -regexp [split [read $in] \n] {^\s*set_driving_cell\s}]
+  close $in
+  set out [open $sdc_dir/[file tail $file] w]
+  puts $out [join $lines \n]
+  close $out
+}
+set sdc_files [lmap file $sdc_files { file join $sdc_dir [file tail $file] }]
 
-if {$source_stage in {place cts}} {
-  estimate_parasitics -placement
-} else {
-  estimate_parasitics -global_routing
+open_stage $source_stage
+
+switch $source_stage {
+  place - cts { estimate_parasitics -placement }
+  final { extract_parasitics -ext_model_file $kit_extraction_rules -for_timing }
+  default { estimate_parasitics -global_routing }
 }
 
 if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $dir/$design.lef }

@@ -50,9 +50,12 @@ proc read_libraries {} {
   }
 }
 
+# Port budgets count from the clock's mean arrival once the tree stands, so stages after
+# it read the SDC with ::clock_tree_built set and time the clocks as propagated.
 proc read_constraints {} {
   if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
   foreach file $::sdc_files { read_sdc $file }
+  if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
   kit_wire_rc $::clock_wire_layer
   set_dont_use $::kit_dont_use
 }
@@ -67,7 +70,10 @@ proc open_netlist {} {
   read_constraints
 }
 
+set clocked_stages {cts route final}
+
 proc open_stage {stage} {
+  if {$stage in $::clocked_stages} { set ::clock_tree_built 1 }
   read_libraries
   read_db $::design_dir/$stage/$stage.odb
   read_constraints
@@ -97,6 +103,7 @@ proc core_utilization {} {
 proc cell_counts {} {
   set counts [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set name [[$inst getMaster] getName]
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
       dict incr counts $vt
@@ -107,11 +114,12 @@ proc cell_counts {} {
   return $counts
 }
 
-proc report_stage {stage} {
+proc report_stage {stage {step ""}} {
   set dir [stage_dir $stage]
-  set file $dir/$stage.rpt
+  if {$step eq ""} { set step $stage }
+  set file $dir/$step.rpt
   set out [open $file w]
-  puts $out "stage $stage of $::design"
+  puts $out "stage $step of $::design"
   puts $out [format "utilization %.1f %%" [expr {100 * [core_utilization]}]]
   set counts [cell_counts]
   set cells [expr {[tcl::mathop::+ {*}[dict values $counts]] - ([dict exists $counts macro] ? [dict get $counts macro] : 0)}]
@@ -124,9 +132,23 @@ proc report_stage {stage} {
   close $out
   with_output_to_variable text {
     report_worst_slack -max -digits 3
-    report_wns -digits 3
-    report_tns -digits 3
+    report_tns -max -digits 3
+    if {$::clock_tree_built} {
+      report_worst_slack -min -digits 3
+      report_tns -min -digits 3
+    }
+    if {[llength $::corners] > 1} {
+      foreach corner $::corners {
+        puts "setup at $corner"
+        report_check_types -max_delay -corner $corner -digits 3
+        if {$::clock_tree_built} {
+          puts "hold at $corner"
+          report_check_types -min_delay -corner $corner -digits 3
+        }
+      }
+    }
     report_checks -path_delay max -group_path_count 10 -digits 3 -fields {slew cap fanout}
+    if {$::clock_tree_built} { report_checks -path_delay min -group_path_count 3 -digits 3 }
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
   set out [open $file a]

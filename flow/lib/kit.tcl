@@ -36,9 +36,21 @@ proc kit_macro_liberty {master corner} { return $::kit_lib_dir/$master.lib }
 set kit_tap_cell TAPCELL_ASAP7_75t_R
 set kit_tie_high {TIEHIx1_ASAP7_75t_R H}
 set kit_tie_low {TIELOx1_ASAP7_75t_R L}
-set kit_fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
-set kit_decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+
+# Fill and decap cells of every Vt, since a gap takes a filler of its neighbours' implant
+set kit_fill_cells {}
+set kit_decap_cells {}
+foreach vt $kit_vts {
+  lappend kit_fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+  foreach size {10 6 4 2 1} { lappend kit_decap_cells DECAPx${size}_ASAP7_75t_$vt }
+}
 set kit_hold_buffer BUFx2_ASAP7_75t_R
+set kit_port_buffer BUFx2_ASAP7_75t_R
+set kit_clock_buffer_pattern {^BUFx[0-9]+f?_ASAP7}
+set kit_clock_inverter_pattern {^(INV|CKINVDC)x[0-9p]+_ASAP7}
+
+# The kit has no antenna rules and no diode cell.
+set kit_antenna_diode ""
 
 # Flops and clock gates come from the netlist; repair may not add others.
 set kit_dont_use {*x1p*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*}

@@ -31,6 +31,10 @@ if {$unchained} { error "$unchained scan flops are on no chain's clock" }
 # timing-driven placement on the stitched netlist
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 
+# Every port that switches gets a buffer of its own, as sign-off asks; constant ports and
+# the clock get none.
+buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer
+
 # repair
 estimate_parasitics -placement
 repair_tie_fanout -separation 2 [join $kit_tie_low /]
@@ -46,5 +50,6 @@ save_stage place
 report_stage place
 
 # first global route, as an estimate of congestion only; the placed database is already saved
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -allow_congestion -verbose -congestion_report_file $dir/congestion.rpt
 write_guides $dir/route_estimate.guide

@@ -23,6 +23,8 @@ set pin_depth 0.27
 set signal_layers M2-M6
 set clock_layers M4-M6
 set clock_wire_layer M5
+set route_adjustment 0.25
+set antenna_ratio_margin 10
 
 # power grid, ending in M6 straps that are the supply pins
 set grid_pin_layers {M6}
@@ -47,3 +49,12 @@ set scan_chains {
 set place_density 0.60
 set setup_margin 0
 set utilization_limit 0.70
+
+# clock tree and repair, both limits in ps
+set repair_corners {SS FF}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_macro_buffer BUFx12f_ASAP7_75t_L
+set cts_max_skew 25
+set cts_max_slew 60
+set hold_margin 0

@@ -24,6 +24,7 @@ set pin_depth 0.27
 set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_wire_layer M5
+set route_adjustment 0.25
 
 # power grid: M8 and M9 carry the mesh from the bumps, M7 crosses the partitions
 set grid_pin_layers {M9}
