@@ -1,5 +1,5 @@
-# Layout stages with laypnr: make floorplan-partition, place-partition, abstract-partition,
-# floorplan-top, place-top
+# Layout stages with laypnr: make floorplan-partition, place-partition, cts-partition,
+# route-partition, final-partition, abstract-partition, floorplan-top, place-top
 #
 # Each stage reads the database that the stage before it saved and saves its own in
 # $(PNR_BUILD)/DESIGN/STAGE/. A stage is redone only when the content of its inputs
@@ -18,9 +18,13 @@ FLOW_COMMON = flow/lib/common.tcl flow/lib/kit.tcl flow/lib/scan.tcl
 PART_SETUP = $(FLOW_COMMON) flow/wcb_partition/setup.tcl
 TOP_SETUP = $(FLOW_COMMON) flow/wcb_top/setup.tcl
 
-.PHONY: floorplan-partition place-partition abstract-partition floorplan-top place-top pnr-force
+.PHONY: floorplan-partition place-partition cts-partition route-partition final-partition
+.PHONY: abstract-partition floorplan-top place-top pnr-force
 floorplan-partition: $(P)/floorplan/floorplan.odb
 place-partition: $(P)/place/place.odb
+cts-partition: $(P)/cts/cts.odb
+route-partition: $(P)/route/route.odb
+final-partition: $(P)/final/final.odb $(P)/final/final.gds
 abstract-partition: $(P)/abstract/wcb_partition.lef $(foreach c,$(PART_CORNERS),$(P)/abstract/wcb_partition_$(c).lib)
 floorplan-top: $(T)/floorplan/floorplan.odb
 place-top: $(T)/place/place.odb
@@ -53,9 +57,24 @@ $(P)/place/inputs.md5: $(P)/floorplan/floorplan.odb pnr-force
 $(P)/place/place.odb: $(P)/place/inputs.md5
 	$(call pnr_stage,wcb_partition,place,$(PART_NETLIST),$(PART_SDC))
 
+$(P)/cts/inputs.md5: $(P)/place/place.odb pnr-force
+	$(call pnr_inputs,$< $(PART_SDC) $(PART_SETUP) flow/lib/cts.tcl flow/wcb_partition/clock.tcl)
+$(P)/cts/cts.odb: $(P)/cts/inputs.md5
+	$(call pnr_stage,wcb_partition,cts,$(PART_NETLIST),$(PART_SDC))
+
+$(P)/route/inputs.md5: $(P)/cts/cts.odb pnr-force
+	$(call pnr_inputs,$< $(PART_SDC) $(PART_SETUP) flow/lib/route.tcl)
+$(P)/route/route.odb: $(P)/route/inputs.md5
+	$(call pnr_stage,wcb_partition,route,$(PART_NETLIST),$(PART_SDC))
+
+$(P)/final/inputs.md5: $(P)/route/route.odb pnr-force
+	$(call pnr_inputs,$< $(PART_SDC) $(PART_SETUP) flow/lib/final.tcl)
+$(P)/final/final.odb: $(P)/final/inputs.md5
+	$(call pnr_stage,wcb_partition,final,$(PART_NETLIST),$(PART_SDC))
+
 # Abstract and one timing view a corner, each view in a session of its own, so that
-# no view takes another corner's delays.
-ABSTRACT_SOURCE ?= place
+# no view takes another corner's delays. ABSTRACT_SOURCE=place gives early views.
+ABSTRACT_SOURCE ?= final
 export ABSTRACT_SOURCE
 $(P)/abstract/inputs.md5: $(P)/$(ABSTRACT_SOURCE)/$(ABSTRACT_SOURCE).odb pnr-force
 	$(call pnr_inputs,$< $(PART_SDC) $(PART_SETUP) flow/lib/abstract.tcl)
