@@ -21,8 +21,18 @@ source [file join [file dirname [info script]] wcb_margins.sdc]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set spine_inputs [get_ports {rst_n rnd_* rq_* cfg_* scan_in*}]
-set spine_outputs [get_ports {crd_return* rs_* evt_* scan_out*}]
+set spine_outputs [get_ports {crd_return* rs_* evt_*}]
 set_input_delay {*}$outside -max 460 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 400 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
+
+# Test interface
+#
+# In this mode the scan enable deselects every scan input, and a chain's last flop
+# drives scan_out across the top to its test ports on the south edge: up to about
+# 590 um, 560 ps at SS, plus the 20% of the period (222 ps) that the top keeps
+# at its port, 780 ps. The partition keeps 331 ps, enough for a chain that ends
+# next to its test pins.
+set_output_delay {*}$outside -max 780 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

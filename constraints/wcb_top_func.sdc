@@ -42,17 +42,17 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan ports, south edge
 #
-# Idle in this mode, they keep the shift budget of 40% of their clock's period.
-# Chain 8 runs through the ring node on ring_clk.
+# Idle in this mode, they get 20% of their clock's period, which leaves a
+# partition's chain end the time to cross the top. Chain 8 runs on ring_clk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_in
+set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -max [expr {0.2 * $core_period}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -max [expr {0.2 * $ring_period}] [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -max [expr {0.2 * $ring_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
 source [file join [file dirname [info script]] wcb_top_crossings.sdc]
