@@ -21,4 +21,4 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -resolution [expr {$width / 1200.0}] {*}$options $::env(PICTURE_PNG)
+save_image -resolution [expr {$width / 640.0}] {*}$options $::env(PICTURE_PNG)
