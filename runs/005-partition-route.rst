@@ -3,7 +3,8 @@ First layout of the real partition
 
 The partition RTL at 176af7a (eight combining entries a bank) was synthesized by ``make
 synth-partition`` to 16,591 cells with 4,208 registers, 163 clock gates and the four SRAMs
-(``synth.v`` md5 ada76241). ``make final-partition abstract-partition`` then took it from
+(``synth.v`` md5 ada76241). ``make final-partition abstract-partition`` then took it, with
+the constraints of 1c203bb (``scan_out`` at 780 ps), from
 the floorplan to the GDS and the routed views with 8 threads, in about 75 s in all. The
 core is 135.0 x 67.5 um, sized by the floorplan's 48 % starting utilization.
 
