@@ -2,6 +2,9 @@
 
 SYNTH_THREADS ?= 4
 SYNTH_SCRIPT = tools/synth.tcl
+
+# Cells barred in the script; the report fails if one shows up all the same
+SYNTH_BARRED = DFFHQx4_*,DFFLQ*,DHL*,DLL*,SDF*,HB*
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", [])) if sys.argv[2] == "resets" else " ".join(d[sys.argv[2]]))' designs/$(1).json $(2))
 
 PARTITION_NETLIST = $(BUILD)/wcb_partition/synth/synth.v
@@ -26,6 +29,6 @@ $(BUILD)/%/synth/synth.v: designs/%.json $(SYNTH_SCRIPT) scripts/cell_report.py
 	SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH) --run-record $(@D)/run.json $(SYNTH_SCRIPT) $* $(@D) constraints/$*_func.sdc > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
-	python3 scripts/cell_report.py --top $* --max-slvt-pct 28 $@ > $(@D)/cell_counts.rpt \
+	python3 scripts/cell_report.py --top $* --max-slvt-pct 28 --barred '$(SYNTH_BARRED)' $@ > $(@D)/cell_counts.rpt \
 	  || { cat $(@D)/cell_counts.rpt; exit 1; }
 	@cat $(@D)/cell_counts.rpt
