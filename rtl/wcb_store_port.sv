@@ -47,7 +47,6 @@ module wcb_store_port
   logic                   room_q;
 
   logic [LANES-1:0]       in_active;
-  logic [LANES*32-1:0]    in_data;
   logic [LANES*4-1:0]     in_mask;
   logic [LANES*13-1:0]    in_addr;
 
@@ -57,11 +56,12 @@ module wcb_store_port
   logic [LANES*32-1:0]    entry_data [2];
   logic [LANES*4-1:0]     entry_mask [2];
   logic [LANES*13-1:0]    entry_addr [2];
+  logic [1:0]             entry_clear;
+  logic [1:0]             head_keep;
 
   // Clear warps replace the port
   always_comb begin
     in_active = st_active | {LANES{feed_mode}};
-    in_data = st_data & {(LANES*32){~feed_mode}};
     in_mask = st_mask | {(LANES*4){feed_mode}};
     for (int l = 0; l < LANES; l++) begin
       in_addr[13*l +: 13] = feed_mode ? {feed_row, l[4:0]} : st_addr[13*l +: 13];
@@ -107,10 +107,12 @@ module wcb_store_port
     logic [LANES*32-1:0]    data;
     logic [LANES*4-1:0]     mask;
     logic [LANES*13-1:0]    addr;
+    logic                   clear;
 
     always_ff @(posedge entry_clk[e]) begin
       active <= in_active;
-      data <= in_data;
+      data <= st_data;
+      clear <= feed_mode;
       mask <= in_mask;
       addr <= in_addr;
     end
@@ -119,10 +121,16 @@ module wcb_store_port
     assign entry_data[e] = data;
     assign entry_mask[e] = mask;
     assign entry_addr[e] = addr;
+    assign entry_clear[e] = clear;
   end
 
   // Picker warp and next warp
-  assign head_data = entry_data[head];
+  // Clear warps are zeroed here and not at the entry input, because the clear
+  // bit joins the head select and takes no extra gate per bit.
+  assign head_keep[0] = ~head & ~entry_clear[0];
+  assign head_keep[1] = head & ~entry_clear[1];
+  assign head_data = (entry_data[0] & {(LANES*32){head_keep[0]}})
+                   | (entry_data[1] & {(LANES*32){head_keep[1]}});
   assign head_mask = entry_mask[head];
   assign decode_active = entry_active[decode_sel];
   assign decode_mask = entry_mask[decode_sel];
