@@ -1,8 +1,9 @@
 // Intake: decodes the next warp and holds it for the picker.
 // Every lane gets its bank, half and row, and every lane pair gets a same-bank bit
 // and a conflict bit (same bank, other row), so that the picker needs no comparators
-// in its loop. The distinct rows per bank are counted here too, and the register
-// loads when the picker takes a new warp.
+// in its loop. Each lane also gets a first bit, set when no lower pending lane has its
+// bank and row; the picker counts the distinct rows per bank from these registered
+// bits. The register loads when the picker takes a new warp.
 module wcb_intake
   import wcb_pkg::*;
 #(
@@ -17,12 +18,12 @@ module wcb_intake
   input  logic [LANES*13-1:0]     decode_addr,
 
   output logic [LANES-1:0]        pending,
-  output logic [BANKS*6-1:0]      row_count,
   output logic [BANKS-1:0]        bank_used,
   output logic                    multi_round,
 
   output logic [LANES*4-1:0]      lane_bank,
   output logic [LANES-1:0]        lane_half,
+  output logic [LANES-1:0]        lane_first,
   output logic [LANES*8-1:0]      lane_row,
   output logic [PAIRS-1:0]        same_bank,
   output logic [PAIRS-1:0]        conflict
@@ -61,7 +62,7 @@ module wcb_intake
     end
   end
 
-  // Distinct rows per bank
+  // First lane of each row and bank
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       first[l] = pending[l];
@@ -71,11 +72,13 @@ module wcb_intake
         end
       end
     end
+  end
+
+  // Banks in use
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      row_count[6*b +: 6] = '0;
       bank_used[b] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
-        row_count[6*b +: 6] = row_count[6*b +: 6] + {5'd0, first[l] & bank_hit[l][b]};
         bank_used[b] = bank_used[b] | (pending[l] & bank_hit[l][b]);
       end
     end
@@ -105,6 +108,7 @@ module wcb_intake
       lane_half[l] <= decode_addr[13*l];
       lane_row[8*l +: 8] <= row[l];
     end
+    lane_first <= first;
     same_bank <= bank_match;
     conflict <= bank_match & ~row_match;
   end

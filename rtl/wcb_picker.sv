@@ -3,7 +3,9 @@
 // with it, and a bank without credit issues nothing. The loop is the pending mask
 // alone: with the pair matrices registered, a grant is two AND-OR levels deep.
 // The retire signal, which loads the next warp, is a register computed from
-// the next rows-left counts and credit bits, never from the grant.
+// the next rows-left counts and credit bits, never from the grant. In a warp's
+// first cycle the rows per bank are counted from the intake's registered first
+// bits, and the rows-left register takes over from the next cycle on.
 module wcb_picker
   import wcb_pkg::*;
 #(
@@ -14,11 +16,11 @@ module wcb_picker
   input  logic                    scan_en,
 
   input  logic [LANES-1:0]        pending_in,
-  input  logic [BANKS*6-1:0]      row_count_in,
   input  logic [BANKS-1:0]        bank_used_in,
   input  logic                    multi_round_in,
   input  logic [LANES*4-1:0]      lane_bank,
   input  logic [LANES-1:0]        lane_half,
+  input  logic [LANES-1:0]        lane_first,
   input  logic [LANES*8-1:0]      lane_row,
   input  logic [PAIRS-1:0]        same_bank,
   input  logic [PAIRS-1:0]        conflict,
@@ -55,6 +57,7 @@ module wcb_picker
   logic                   valid;
   logic [LANES-1:0]       pend;
   logic [5:0]             rows_left [BANKS];
+  logic                   fresh;
   logic                   retire_q;
   logic [4:0]             credit [BANKS];
   logic [BANKS-1:0]       credit_ok;
@@ -65,6 +68,9 @@ module wcb_picker
   logic [LANES-1:0]       winner;
   logic [LANES-1:0]       lane_credit;
   logic [LANES-1:0]       go;
+  logic [LANES-1:0]       lane_in_bank [BANKS];
+  logic [5:0]             first_count [BANKS];
+  logic [5:0]             rows [BANKS];
   logic [BANKS-1:0]       has_rows;
   logic [BANKS-1:0]       take;
   logic                   issue;
@@ -100,10 +106,22 @@ module wcb_picker
     end
   end
 
+  // Rows per bank, counted in the first cycle
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      first_count[b] = 6'd0;
+      for (int l = 0; l < LANES; l++) begin
+        lane_in_bank[b][l] = (lane_bank[4*l +: 4] == b[3:0]);
+        first_count[b] = first_count[b] + {5'd0, lane_first[l] & lane_in_bank[b][l]};
+      end
+      rows[b] = fresh ? first_count[b] : rows_left[b];
+    end
+  end
+
   // Per-bank issue from registered state alone
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      has_rows[b] = (rows_left[b] != 6'd0);
+      has_rows[b] = (rows[b] != 6'd0);
       take[b] = has_rows[b] & credit_ok[b];
     end
     issue = |take;
@@ -120,7 +138,7 @@ module wcb_picker
   // Next retire and hold conditions
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      left_next[b] = rows_left[b] - {5'd0, take[b]};
+      left_next[b] = rows[b] - {5'd0, take[b]};
       bank_done[b] = (left_next[b] == 6'd0) | ((left_next[b] == 6'd1) & credit_ok_next[b]);
       bank_multi[b] = (left_next[b] > 6'd1);
     end
@@ -141,6 +159,7 @@ module wcb_picker
       pend <= '0;
       retire_q <= 1'b1;
       advance_q <= 1'b0;
+      fresh <= 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         rows_left[b] <= 6'd0;
       end
@@ -149,8 +168,9 @@ module wcb_picker
       pend <= advance_q ? pending_in : (pend & ~go);
       retire_q <= retire_next;
       advance_q <= advance_next;
+      fresh <= advance_q;
       for (int b = 0; b < BANKS; b++) begin
-        rows_left[b] <= advance_q ? row_count_in[6*b +: 6] : left_next[b];
+        rows_left[b] <= left_next[b];
       end
     end
   end

@@ -60,7 +60,7 @@ module wcb_top
   logic [LANES*32-1:0]    head_data;
   logic [LANES*4-1:0]     head_mask;
   logic [LANES-1:0]       pending;
-  logic [BANKS*6-1:0]     row_count;
+  logic [LANES-1:0]       lane_first;
   logic [BANKS-1:0]       bank_used;
   logic                   multi_round;
   logic [LANES*4-1:0]     lane_bank;
@@ -194,7 +194,7 @@ module wcb_top
     .decode_mask(decode_mask),
     .decode_addr(decode_addr),
     .pending(pending),
-    .row_count(row_count),
+    .lane_first(lane_first),
     .bank_used(bank_used),
     .multi_round(multi_round),
     .lane_bank(lane_bank),
@@ -210,7 +210,7 @@ module wcb_top
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .pending_in(pending),
-    .row_count_in(row_count),
+    .lane_first(lane_first),
     .bank_used_in(bank_used),
     .multi_round_in(multi_round),
     .lane_bank(lane_bank),
