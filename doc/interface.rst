@@ -127,7 +127,7 @@ from lane 3 and bytes 5 and 6 come from lane 17.
 Credits and st_ready
 --------------------
 
-Each bank has ``COMBINE_DEPTH`` combining entries, 8 in this build, and the
+Each bank has ``COMBINE_DEPTH`` combining entries, 15 in this build, and the
 picker holds one credit per entry. A round takes one credit in each bank that
 it writes. The partitions return credits as described under Partition ports.
 At every edge, for every bank::
@@ -147,12 +147,38 @@ is 128 bytes a cycle for unit-stride warps.
 Write latency
 -------------
 
-The write edge of a round is the edge at which its bank's SRAM is written. A
-full-row round is a round after whose merge the combining entry of its row
-holds all 8 bytes. For a full-row round of a warp accepted at edge A and
-written at edge W::
+Each bank's SRAM port does one thing at an edge, in this priority:
 
-    W - A  <=  7 + (j - 1) + R_earlier + W_credit + N_reads + D_rmw
+1. a read-port read,
+2. the write of a read-modify-write,
+3. the write of the lowest-numbered full entry,
+4. the read of a read-modify-write.
+
+The port is granted one edge ahead. A write's data are captured from its
+entry at the edge before the write edge, which we call the capture edge, and
+a captured write always owns the next edge. A read-modify-write loads its
+address at edge s, reads the SRAM at s+1 and is captured at s+4 at the
+earliest, so it writes at s+5 or later.
+
+The write edge of a round is the edge at which its bank's SRAM is written
+with its bytes. A full-row round is a round after whose merge the combining
+entry of its row holds all 8 bytes, where an entry between its capture edge
+and its write edge counts only the bytes that stay valid after the write
+(section Partial rows and read-modify-write). For a full-row round of a warp
+accepted at edge A, issued by the picker at edge I and written at edge W::
+
+    W - A  <=  7 + (j - 1) + R_earlier + W_credit
+                 + D_capture + D_rmw + N_reads + N_rmw + N_lower
+
+The picker terms bound the issue edge, I - A <= 2 + (j - 1) + R_earlier +
+W_credit. The bank terms are exact::
+
+    W  =  I + 5 + D_capture + D_rmw + N_reads + N_rmw + N_lower
+
+The round merges at edge M = I + 3. The three N terms count the bank's port
+edges from M + 2 + D_capture + D_rmw to W - 1, and each of these edges is a
+read-port read, the write of a read-modify-write or the write of a
+lower-numbered full entry.
 
 ===========  ===================================================================
 Term         Meaning
@@ -165,18 +191,39 @@ R_earlier    picker cycles after edge A that went to earlier warps, counting
              cycles in which an earlier warp waited for a credit
 W_credit     picker cycles of this warp in which this bank had a pending row
              but no credit, before this round was issued
-N_reads      read-port reads of this bank since the last edge before W at
-             which its port did neither a read-port read nor the write of a
-             full entry
-D_rmw        0, or when the round merged into an entry of its row that a
-             read-modify-write had already begun to drain, the cycles it
-             waited for that write, at most 2
+D_capture    1 when the round merges at the capture edge of its entry's
+             write, direct or read-modify-write. The round is not in that
+             write, and the entry is captured again after the write edge.
+             Otherwise 0
+D_rmw        s + 3 - M when the round merges into an entry whose
+             read-modify-write loaded its address at edge s and has not been
+             captured, and M <= s + 3. The round is written by that
+             read-modify-write, at most 3 edges late (a round that merges at
+             edge s). Otherwise 0
+N_reads      read-port reads of the bank at the counted edges
+N_rmw        the write of another entry's read-modify-write at the counted
+             edges, 0 or 1, because no read-modify-write starts while a full
+             entry waits
+N_lower      writes of lower-numbered full entries at the counted edges. It
+             has no fixed bound, because an entry that becomes full after
+             this one still goes first when reads have held both
 ===========  ===================================================================
 
-A round of a warp accepted one edge after an 8-round warp is written 14
-cycles after acceptance, with R_earlier = 8 and a bound of 15. There is no
-latency bound for rounds that leave a partial entry, because a partial entry
-is written when it drains.
+A round written by a read-modify-write waits behind reads alone, so its N_rmw
+and N_lower are 0.
+
+Some examples, with no reads:
+
+* A round of a warp accepted one edge after an 8-round warp is written 14
+  cycles after acceptance, with R_earlier = 8 and a bound of 15.
+* Two full-row warps to the same rows accepted at edges 0 and 1 are written
+  at 7 and 9. The second merges at the first one's capture edge (D_capture =
+  1). A third at edge 2 merges at the write edge and goes with the second.
+* A partial entry whose read-modify-write loads its address at edge s and
+  that a round fills at edge s is written at s + 5 (D_rmw = 3).
+
+There is no latency bound for rounds that leave a partial entry, because a
+partial entry is written when it drains.
 
 
 Read port
@@ -283,10 +330,12 @@ Partial rows and read-modify-write
 
 A combining entry that is not full is written by read-modify-write when the
 free entries of its bank fall to the drain threshold (``CONTROL``, default 2)
-or when it has had no merge for 16 cycles. The row is read, corrected, laid
-under the entry's bytes, encoded and written. A read-modify-write corrects
-single-bit errors whatever the correction enable says, and reports every
-error it finds as an event.
+or when it has had no merge for 16 cycles. A bank has one read-modify-write in
+flight, and due entries take turns, starting after the entry that started
+last. The row is read, corrected, laid under the entry's bytes, encoded and
+written. An entry that a round fills during its read-modify-write is still
+written by it. A read-modify-write corrects single-bit errors whatever the
+correction enable says, and reports every error it finds as an event.
 
 If the read of a read-modify-write is uncorrectable and the entry does not
 hold all 8 bytes, the row is written with the read data under the entry's
@@ -295,10 +344,13 @@ row is then reported uncorrectable (syndrome 0x03 when nothing else is
 wrong) until a full-row write or a clear writes the whole row again. A
 partial store into a marked row marks it again.
 
-Rounds that reach an entry while it drains merge into it and are written by a
-later drain, so no store is lost. A read returns exactly the rounds merged
-into the entry before the read's SRAM read, whether the entry drains before
-or after it.
+Rounds that reach an entry while it drains merge into it, so no store is
+lost. A drain's write holds the entry as it was before the capture edge. A
+round that merges at or after the capture edge stays in the entry, because at
+the write edge only the bytes merged since the capture stay valid, and a
+later drain writes them. The entry frees at the write edge only when no such
+byte is left. A read returns exactly the rounds merged into the entry before
+the read's SRAM read, whether the entry drains before or after it.
 
 
 Ring
@@ -332,8 +384,10 @@ unchanged. Packets leave in the order in which they arrived.
 Passing packets and accesses to ring-domain registers go through in one ring
 cycle when ``ring_out_ready`` is 1. An access to a core-domain register holds
 the packet in the node until the core side has answered, which takes at most
-8 ring cycles, and the node takes no new packet while it waits. The core side
-answers also while the core is in reset, so the ring never stops on the core.
+8 ring cycles. The node has a two-entry input buffer, so while the head packet
+waits it takes one more packet and then holds ``ring_in_ready`` at 0 until
+the head leaves. The core side answers also while the core is in reset, so
+the ring never stops on the core.
 
 Registers
 ---------
@@ -357,8 +411,10 @@ Address  Name          Domain  Access  Fields (reset value)
 
 A value written to CONTROL or INJECT takes effect in the core within 4 ring
 cycles and 4 core cycles of the ring edge at which the node performs the
-write. A read of a core-domain register returns a value sampled at one core
-edge after the packet reached the node, so a count never reads torn.
+write. A read of a core-domain register returns the value that the core side
+captures at the core edge at which it sees the request, after the packet has
+reached the node, so a count never reads torn. A core reset that follows that
+edge does not change the value returned.
 
 Correction enable
 -----------------
@@ -404,6 +460,13 @@ INJECT until the injection has happened. Arming a bank that is already armed
 leaves one injection pending. Which write is the first after the arm is free
 within the settling time given under Registers.
 
+The arm reaches the core as a request level that the ring side holds until
+the core acknowledges it, and the core arms on the rising edge of the
+request. An arm performed up to 3 ring cycles after the previous one (up to 4
+when a synchronizer resolves late) finds that request still high and merges
+into it, so the bank is armed once, even if the first injection has already
+happened. Arms 5 or more ring cycles apart are always separate.
+
 Clear sequence
 --------------
 
@@ -445,10 +508,11 @@ a round and a drain of its row's entry      the round merges, and is written by 
 a round and a read-modify-write of its row  as above, the merged bytes overlay the read data
 a read and a drain of the row               the read returns exactly the rounds merged before its SRAM
                                             read, whether or not the drain has written them
-a read and a write on one bank port         the read goes first, and the write waits one cycle per read
+a read and a write on one bank port         the read goes first. A captured write never waits, and an
+                                            entry ready to write waits one cycle for each read
 a read and a read-modify-write read         the read goes first
-a full entry and a read-modify-write write  the full entry goes first, full entries in the order in which
-                                            they became full
+a full entry and a read-modify-write write  the read-modify-write's write goes first, and of several full
+                                            entries the lowest-numbered one
 two reads of one bank at one edge           cannot happen, one request per bank per edge
 a clear and stores or reads                 see Clear sequence
 an injection arm and writes                 the first write of that bank after the arm takes it
@@ -490,12 +554,13 @@ banks                                  keep their contents
 combining entries, credits             emptied and refilled to COMBINE_DEPTH
 CORR_COUNT, UNCORR_COUNT, LAST_ERROR   0
 CLEAR                                  a running clear is abandoned, busy and done read 0
-injection                              armed banks are disarmed, and the reset arms none
+injection                              armed banks are disarmed, an arm that reaches the core
+                                       during the reset is lost, and the reset arms none
 CONTROL, INJECT                        keep their values and apply again after the reset
-ring                                   keeps running. A read of a core-domain register while
-                                       the core is in reset, or reset during the access,
-                                       returns 0 with done set. A write to one is ignored,
-                                       CLEAR starts included
+ring                                   keeps running. A read of a core-domain register that the
+                                       core side sees during the reset returns 0 with done set
+                                       (see Registers for the value otherwise). A write that it
+                                       sees during the reset is ignored, CLEAR starts included
 =====================================  =========================================================
 
 Let E0 be the first ``clk`` edge at which the synchronizer samples ``rst_n``
@@ -529,9 +594,13 @@ domain was doing.
 Partition ports
 ===============
 
-The partition is driven by top registers and every output comes from a
-partition register, so each boundary path is one wire between two registers.
-All ports are synchronous to ``clk``. ``lb`` is the local bank.
+Every partition input is driven by a top register and every output comes
+from a partition register, with one wire between them. Every input but
+``rq_valid`` goes straight into a partition register. ``rq_valid`` also feeds
+the bank port's grant in the same cycle, because the port decides one edge
+ahead what it does (section Write latency). Its path therefore also ends at
+the drain registers of the bank port and the combining buffer. All ports are
+synchronous to ``clk``. ``lb`` is the local bank.
 
 ===================  ===  =====  ================================================================
 Port                 Dir  Width  Meaning
