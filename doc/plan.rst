@@ -36,26 +36,22 @@ given in the interface specification, section Addresses and bytes.
 Levels and sizes
 ================
 
-===========  =================  ======  ==================================  ============================================
-Level        Module             Copies  Planned cells                       Macros
-===========  =================  ======  ==================================  ============================================
-top          ``wcb_top``        1       12,000 of its own by estimate,      8 partitions
-                                        20,000 to 25,000 by register tally
-partition    ``wcb_partition``  8       22,000 each by estimate             2 ``fakeram_256x64``, 2 ``fakeram7_256x32``
-===========  =================  ======  ==================================  ============================================
+===========  =================  ======  =============================  ============================================
+Level        Module             Copies  Planned cells                  Macros
+===========  =================  ======  =============================  ============================================
+top          ``wcb_top``        1       39,300 of its own              8 partitions
+partition    ``wcb_partition``  8       22,100 each, at depth 15       2 ``fakeram_256x64``, 2 ``fakeram7_256x32``
+===========  =================  ======  =============================  ============================================
 
-The estimates give about 188,000 placed cells and 32 SRAMs. The top's
-estimate is low. Its registers alone come to about 10,800 cells (store port
-and skid 3,200, intake up to 2,600, round register up to 2,300, read path
-2,400, ring 300), and the 496 lane-pair comparators of the intake add their
-share, which gives 20,000 to 25,000 cells before spine repeaters. The top saves
-flops by leaving lane data in the skid head instead of copying it into the
-intake register.
+Both figures are synthesized cells (section Planned sizes from the first
+synthesis). The block has 32 SRAMs. The top saves flops by leaving lane data in the skid head
+instead of copying it into the intake register.
 
 The sizing parameter is ``COMBINE_DEPTH``, the combining entries per bank,
-with a range of 8 to 16 and a value of 8 in this build. Its floor of 8 comes
+with a range of 8 to 16 and a value of 15 in this build. Its floor of 8 comes
 from the credit loop (section Credit loop). It sets most of the partition's
-area, about 1,500 flops at 8.
+area. An entry has 98 flops, so the combining buffers of a partition hold
+1,578 flops at depth 8 and 2,950 at depth 15, and the partition about 5,600.
 
 Neither level is padded or cut to meet an estimate. The first synthesis sets
 the planned size of both levels.
@@ -63,9 +59,43 @@ the planned size of both levels.
 Planned sizes from the first synthesis
 --------------------------------------
 
-.. note::
+The figures come from the first synthesis, recorded in runs/ as "First
+synthesis of both levels", and from a trial of the partition at other depths
+that followed it.
 
-   The first synthesis has not run yet. Its figures are recorded in runs/.
+Before synthesis we estimated 22,000 cells for the partition and 12,000 for
+the top's own logic, about 188,000 in all. A tally of the top's registers
+(store port and skid 3,200, intake up to 2,600, round register up to 2,300,
+read path 2,400, ring 300) and of the intake's 496 lane-pair comparators gave
+20,000 to 25,000 for the top.
+
+===========  ============  ===================================================
+Depth        Partition     Note
+===========  ============  ===================================================
+8            16,587        first synthesis, 4,208 flops
+12           19,861
+15           22,128        nearest the planned 22,000, the value of the build
+16           22,986        the top of the range
+===========  ============  ===================================================
+
+At depth 8 the partition came to 75% of its estimate, so we raised the depth
+to the value that brings it nearest the plan. A deeper buffer also leaves more
+credits spare for writes that reads delay. The partition's planned size is
+therefore 22,100 cells at depth 15.
+
+The top synthesized to 39,296 cells of its own, with 10,343 flops. Its flops
+match the register tally, but its logic does not. A run that kept the top's
+modules apart put the intake at about 14,900 cells (the pair matrices and the
+distinct-row counts), the picker at about 12,500 (grant, round contents and
+credits), the store port at about 7,300 and the read port at about 5,000. The
+tally counted registers and comparators and left out the rest of the
+combinational logic, which is most of the intake and the picker. The top's
+planned size is therefore 39,300 cells, and the whole block comes to
+216,320 cells (8 x 22,128 + 39,296).
+
+The locked size limit of the top allows at most 36,000 synthesized cells, so
+the size check of the top is open. The work to bring the top under it without
+cutting function, mostly in the intake and the picker, is recorded in runs/.
 
 
 Write path
@@ -111,9 +141,9 @@ round left.
 Write latency terms
 -------------------
 
-The base of 7 edges grows only by what the requirements order ahead of a
-round. Each term of the bound in the interface specification, section Write
-latency, has one cause:
+The base of 7 edges grows only by what the requirements and the bank's port
+rules put ahead of a round. The bound is stated once, in the interface
+specification, section Write latency. Each term has one cause:
 
 * ``j - 1``, because a warp with k rows in a bank takes k picker cycles, so
   no fixed bound from acceptance can hold for k above 4.
@@ -122,11 +152,25 @@ latency, has one cause:
   warp is written 14 cycles after acceptance.
 * ``W_credit``, because a round to a bank whose entries are all allocated
   waits at the picker for a drain.
-* ``N_reads``, because read-port reads go ahead of row writes, one cycle per
-  read, including reads that delayed full entries queued ahead.
-* ``D_rmw``, because a round that merges into an entry already draining by
-  read-modify-write is written with or after that write, up to 2 cycles later.
+* ``D_capture``, because a round that merges at its entry's capture edge is
+  not in that write. Only its bytes stay valid after the write edge, and the
+  entry cannot be captured again at that edge, so it is written one cycle
+  later than it would be into an open entry. Back-to-back full rows to the
+  same row meet this on every second round.
+* ``D_rmw``, because an entry that a round fills during its read-modify-write
+  still waits for the read data and is written by the read-modify-write, up
+  to 3 cycles later than a full entry. We kept this rather than abort the
+  read-modify-write (combining protocol, section Decisions).
+* ``N_reads``, because read-port reads go ahead of every write, one cycle per
+  read.
+* ``N_rmw``, because a read-modify-write's write goes ahead of full entries so
+  that full rows cannot starve it. At most one is in flight, and none starts
+  while a full entry waits.
+* ``N_lower``, because the lowest-numbered full entry is written first. It
+  costs nothing unless reads or a read-modify-write have held the port, and
+  then an entry that became full later can go first.
 
+The bank terms are exact, and the picker terms bound the picker's issue edge.
 The write-latency check recomputes each term from the testbench's record and
 holds every full-row write to its bound, and separately holds rounds with
 every term at 0 to exactly 7.
@@ -152,8 +196,9 @@ credits a bank streams min(1, D/7) rounds a cycle. A depth of 6 caps the
 block at 6/7 of 128, about 110 bytes a cycle. A depth of 7 just reaches 128
 bytes with no slack, and 8 leaves one credit spare to absorb a write that a
 read has delayed. ``COMBINE_DEPTH`` is therefore at least 8, and no register
-may be added to the loop without raising it by one. The workload run measures
-the result as ``store_bytes_per_cycle``.
+may be added to the loop without raising it by one. The build uses 15 for the
+size reasons given in section Levels and sizes, which leaves 8 credits spare.
+The workload run measures the result as ``store_bytes_per_cycle``.
 
 
 Combining buffer and bank port
@@ -169,14 +214,26 @@ Each cycle the bank's single SRAM port does one of three things, in this
 priority:
 
 1. a read-port read,
-2. the write of a draining entry, a full entry first and full entries in the
-   order in which they became full, then the write half of a
-   read-modify-write,
+2. a write, the write half of a read-modify-write first and then the
+   lowest-numbered full entry,
 3. the read half of a read-modify-write.
 
-At most one read-modify-write is in flight per bank. A full entry is written
-directly. A partial entry drains by read-modify-write when the bank's free
-entries fall to the drain threshold or when it has had no merge for 16 cycles.
+The port is granted one edge ahead, the scheme that the combining protocol
+was checked with. In the cycle before edge t the bank decides what the port
+does at t + 1 and loads the matching register at t. The decision reads
+``rq_valid`` from the partition's pin in the same cycle, so a write register
+is loaded only when the port will be its own at the next edge, and a captured
+write never waits. The cost is one input path that does not end at the
+partition's input register (section Clock tree).
+
+At most one read-modify-write is in flight per bank, from the edge that loads
+its address to its write edge. It reads at a, registers the word at a + 1,
+holds the corrected word at a + 2 and is captured at a + 3 at the earliest.
+A full entry is written directly. A partial entry drains by read-modify-write
+when the bank's free entries fall to the drain threshold or when it has had
+no merge for 16 cycles. Due entries take turns, starting after the entry that
+started last, so one entry that keeps merging cannot hold off the others. An
+entry that fills during its read-modify-write still waits for the read data.
 The row and its check byte are read, corrected, laid under the entry's bytes,
 encoded and written. A read-modify-write always corrects. When its read is
 uncorrectable and the entry does not hold all 8 bytes, the row is written with
@@ -290,15 +347,25 @@ Crossings
 ---------
 
 CONTROL and INJECT live in the ring domain and reach the core through
-two-flop synchronizers, as quasi-static values. An arm is a toggle that is
-synchronized into ``clk`` and turned into a one-cycle pulse, one stage behind
-the fields, so the fields are settled when the pulse arrives. Core-domain
-registers (CLEAR and the counts) are reached by a request and acknowledge
-toggle pair through synchronizers. The core side keeps answering during a
-core reset, so the ring never waits on a core that is in reset. Synchronizers,
-reset synchronizers, clock gates and the macros sit behind wrappers
-(``wcb_sync``, ``wcb_reset_sync``, ``wcb_clock_gate``, ``wcb_sram_data``,
-``wcb_sram_check``).
+two-flop synchronizers, as quasi-static values. An arm is a request level that
+the ring node holds until the core's acknowledge comes back through a
+synchronizer. The core turns the rising edge of the synchronized request into
+a one-cycle pulse, one stage behind the fields, so the fields are settled when
+the pulse arrives. A ring reset only lowers the request, so it never arms a
+bank. Two arms closer together than the acknowledge's round trip merge into
+one (interface specification, section Error injection).
+
+Core-domain registers (CLEAR and the counts) are reached by a request and
+acknowledge toggle pair through synchronizers. The core side captures the
+register value at the edge at which it sees the request, or 0 while the core
+is in reset, and holds it until the next request. It keeps answering during a
+core reset, so the ring never waits on a core that is in reset. The ring node
+has a two-entry input buffer and takes one more packet while its head waits
+for the core.
+
+Synchronizers, reset synchronizers, clock gates and the macros sit behind
+wrappers (``wcb_sync``, ``wcb_reset_sync``, ``wcb_clock_gate``,
+``wcb_sram_data``, ``wcb_sram_check``).
 
 
 Floorplan
@@ -322,8 +389,10 @@ at 48% utilization                                   11,260
 
 The average cell area comes from the kit's LEF with about 4,000 scan flops
 (0.36 um2 each) and the rest mostly small gates (a two-input NAND is 0.06
-um2). 150 by 75 um is 11,250 um2. The first synthesis will set the final
-size at the same utilization.
+um2). 150 by 75 um is 11,250 um2. At depth 15 the first synthesis gives
+22,128 cells, as estimated, but about 5,600 of them are flops, which adds about
+400 um2 of cells and leaves the outline about 8% short at 48%. The first
+layout at depth 15 sets the final size at the same utilization.
 
 The south edge, in the partition's own frame, faces the spine and carries
 every port but the test ports, which sit on the west edge. Counting from the
@@ -399,8 +468,9 @@ The 8 um margins at the west and east edges hold the store and read pin
 stubs and their buffers. The store registers sit at the west edge, the intake
 between them and the centre, the picker and round register at the centre, the
 read registers at the east edge, and the ring node under the north-centre
-channel. The top's own cells, about 3,750 um2 at the register tally, fill
-only a few percent of the spine, so its height is set by wiring, not cells.
+channel. The top's own cells, about 6,600 um2 at the first synthesis (10,343
+flops at 0.36 um2 and the rest at about 0.1 um2), fill about 6% of the spine,
+so its height is set by wiring, not cells.
 
 The busiest cut is just west of the centre, where the intake's outputs, the
 round bus to the western partitions and their read responses cross. About
@@ -434,7 +504,9 @@ own tree from its pin at the middle of its south edge, and the top balances
 its registers against the partitions' insertion delays, read from their
 timing views, so a top register and the partition register it talks to see
 the same edge. Boundary paths are register to register with one wire between
-them, which keeps the budget at each boundary simple.
+them, which keeps the budget at each boundary simple. The exception is
+``rq_valid``, which also drives the bank port's grant and the drain registers
+behind it in the same cycle, inside the partition's share of the period.
 
 ``ring_clk`` has a small tree of its own around the ring node, about 300
 sinks. Clock gates sit behind the ``wcb_clock_gate`` wrapper around
@@ -468,11 +540,11 @@ Scan
 
 Scan is full. Flops are swapped for scan flops after the floorplan and
 stitched by location after the first global placement. A partition has 4
-chains of about 1,000 flops each. The top has 8 core chains and one ring
-chain. Core chain k runs through the top's own segment k and then through
-partition k's four chains, so it holds about 1,300 top flops and 4,000
-partition flops, about 53 us per load at the 100 MHz shift clock. The ring
-chain holds the ring-domain flops alone, so no chain crosses clocks.
+chains of about 1,400 flops each at depth 15. The top has 8 core chains and
+one ring chain. Core chain k runs through the top's own segment k and then
+through partition k's four chains, so it holds about 1,300 top flops and
+5,600 partition flops, about 69 us per load at the 100 MHz shift clock. The
+ring chain holds the ring-domain flops alone, so no chain crosses clocks.
 
 
 Vt flavours
