@@ -1,0 +1,6 @@
+# Simulator command of the project's own checks (mk/checks.mk)
+
+CHECK_SIM_THREADS ?= 3
+
+# $(call check_sim,FILE_LIST,TOP,LOG[,PLUSARGS]): four-state run of one testbench
+check_sim = $(SIM) -f $(1) --top $(2) --threads $(CHECK_SIM_THREADS) --seed 1 $(4) > $(3) 2>&1
