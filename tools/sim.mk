@@ -12,8 +12,10 @@ $(BENCH_POPPY_DIR)/files.f: $(BENCH_SOURCES)
 bench-poppy-one: $(BENCH_POPPY_DIR)/files.f
 	$(SIM) -f $(BENCH_POPPY_DIR)/files.f --top wcb_tb --seed $(BENCH_POPPY_SEED) --threads 3 \
 	  +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(BENCH_POPPY_DIR)/$(TEST).log 2>&1; \
+	  > $(BENCH_POPPY_DIR)/$(TEST).log 2>&1; status=$$?; \
 	  grep -E 'FIGURE|BENCH' $(BENCH_POPPY_DIR)/$(TEST).log; \
+	  echo "poppy exit $$status, $$(grep -c ProcAssertFail $(BENCH_POPPY_DIR)/$(TEST).log) failed assertions"; \
+	  test $$status -eq 0 && \
 	  test "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_POPPY_DIR)/$(TEST).log | tail -1)" = "BENCH PASS"
 
 bench-poppy: $(BENCH_POPPY_DIR)/files.f
