@@ -35,3 +35,38 @@ scan-partition:
 
 scan-top:
 	$(call scan_run,$(CHECKS_DIR)/scan-top,wcb_top,$(SCAN_TOP_NETLIST),$(SCAN_PART_NETLIST))
+
+# Four-state run after reset
+# The testbench applies both resets with the clocks running and the inputs idle, starts a
+# clear over the ring, and fails on any unknown control output from the end of reset on.
+# XCHECK_RTL names another RTL folder (a copy with a fault, for one). The second run puts
+# the partition's layout netlist inside the top's RTL when that netlist exists.
+XCHECK_RTL ?= rtl
+XCHECK_PART_ONLY = wcb_partition wcb_bank wcb_bank_port wcb_combine_buffer wcb_lane_select \
+  wcb_read_merge wcb_sram_data wcb_sram_check wcb_hsiao_encode wcb_hsiao_decode
+XCHECK_TOP_RTL = $(XCHECK_RTL)/wcb_pkg.sv $(filter-out $(XCHECK_RTL)/wcb_pkg.sv \
+  $(foreach m,$(XCHECK_PART_ONLY),$(XCHECK_RTL)/$(m).sv),$(wildcard $(XCHECK_RTL)/*.sv))
+
+# $(call xcheck_run,DIR,FILES)
+define xcheck_run
+@rm -rf $(1) && mkdir -p $(1)
+@printf '%s\n' $(2) tests/xcheck_tb.sv > $(1)/files.f
+-$(call check_sim,$(1)/files.f,xcheck_tb,$(1)/sim.log)
+@grep -E '^XCHECK|Assert|ERROR|rror:' $(1)/sim.log | head -40
+@! grep -q -E 'Assert|ERROR|rror:' $(1)/sim.log && test "$$(grep -E '^XCHECK (PASS|FAIL)' $(1)/sim.log | tail -1)" = "XCHECK PASS"
+endef
+
+.PHONY: xcheck-rtl xcheck-netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(call xcheck_run,$(CHECKS_DIR)/xcheck-rtl,$(XCHECK_RTL)/wcb_pkg.sv \
+	  $(filter-out $(XCHECK_RTL)/wcb_pkg.sv,$(wildcard $(XCHECK_RTL)/*.sv)) $(wildcard tb/sram/*.sv) $(wildcard tb/cells/*.sv))
+
+xcheck-netlist:
+	@test -f $(SCAN_PART_NETLIST) || { echo "xcheck: $(SCAN_PART_NETLIST) does not exist"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/xcheck-netlist
+	python3 scripts/liberty_models.py $(SCAN_PART_NETLIST) --liberty '$(CHECK_LIBERTY)' \
+	  --out $(CHECKS_DIR)/xcheck-cells.v
+	$(call xcheck_run,$(CHECKS_DIR)/xcheck-netlist,+define+SYNTHESIS $(CHECKS_DIR)/xcheck-cells.v \
+	  $(wildcard tb/sram/*.sv) $(SCAN_PART_NETLIST) $(XCHECK_TOP_RTL))
