@@ -70,3 +70,14 @@ xcheck-netlist:
 	  --out $(CHECKS_DIR)/xcheck-cells.v
 	$(call xcheck_run,$(CHECKS_DIR)/xcheck-netlist,+define+SYNTHESIS $(CHECKS_DIR)/xcheck-cells.v \
 	  $(wildcard tb/sram/*.sv) $(SCAN_PART_NETLIST) $(XCHECK_TOP_RTL))
+
+# Layout targets
+# Reads each level's sign-off report (build/signoff/NAME/report.json unless given in
+# TARGETS_ARGS, for example --top-report PATH) with the final netlists, the top's DEF and
+# the partition's LEF. A missing report, file or figure fails.
+TARGETS_ARGS ?=
+
+targets:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_targets.py $(TARGETS_ARGS) > $(CHECKS_DIR)/targets.rpt; \
+	  status=$$?; cat $(CHECKS_DIR)/targets.rpt; exit $$status
