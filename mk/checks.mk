@@ -25,7 +25,7 @@ python3 scripts/liberty_models.py $(3) $(4) --liberty '$(CHECK_LIBERTY)' --out $
 python3 scripts/scan_chains.py prepare $(3) --top $(2) $(if $(4),--block-netlist $(4)) \
   --period-ns $(SCAN_PERIOD_NS) --out $(1)
 @printf '%s\n' $(1)/cells.v $(CHECK_SRAMS) $(4) $(3) $(1)/scan_tb.sv > $(1)/files.f
--$(call check_sim,$(1)/files.f,scan_tb,$(1)/sim.log)
+$(call check_sim,$(1)/files.f,scan_tb,$(1)/sim.log)
 python3 scripts/scan_chains.py check --out $(1) --log $(1)/sim.log > $(1)/scan.rpt; \
   status=$$?; cat $(1)/scan.rpt; exit $$status
 endef
@@ -51,9 +51,10 @@ XCHECK_TOP_RTL = $(XCHECK_RTL)/wcb_pkg.sv $(filter-out $(XCHECK_RTL)/wcb_pkg.sv 
 define xcheck_run
 @rm -rf $(1) && mkdir -p $(1)
 @printf '%s\n' $(2) tests/xcheck_tb.sv > $(1)/files.f
--$(call check_sim,$(1)/files.f,xcheck_tb,$(1)/sim.log)
-@grep -E '^XCHECK|Assert|ERROR|rror:' $(1)/sim.log | head -40
-@! grep -q -E 'Assert|ERROR|rror:' $(1)/sim.log && test "$$(grep -E '^XCHECK (PASS|FAIL)' $(1)/sim.log | tail -1)" = "XCHECK PASS"
+$(call check_sim,$(1)/files.f,xcheck_tb,$(1)/sim.log)
+@grep -E '^XCHECK|^SIM EXIT|Assert|ERROR|rror:' $(1)/sim.log | head -40
+@grep -q '^SIM EXIT 0$$' $(1)/sim.log && ! grep -q -E 'Assert|ERROR|rror:' $(1)/sim.log && \
+  test "$$(grep -E '^XCHECK (PASS|FAIL)' $(1)/sim.log | tail -1)" = "XCHECK PASS"
 endef
 
 .PHONY: xcheck-rtl xcheck-netlist
@@ -81,3 +82,22 @@ targets:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_targets.py $(TARGETS_ARGS) > $(CHECKS_DIR)/targets.rpt; \
 	  status=$$?; cat $(CHECKS_DIR)/targets.rpt; exit $$status
+
+# Write and read latency
+# The testbench reaches into the design for the round register and the SRAM ports.
+# LATENCY_RTL names another RTL folder, as for the four-state run.
+LATENCY_RTL ?= rtl
+LATENCY_DIR = $(CHECKS_DIR)/write-latency$(if $(filter-out rtl,$(LATENCY_RTL)),-$(notdir $(patsubst %/,%,$(dir $(LATENCY_RTL)))))
+LATENCY_SOURCES = $(LATENCY_RTL)/wcb_pkg.sv $(filter-out $(LATENCY_RTL)/wcb_pkg.sv,$(wildcard $(LATENCY_RTL)/*.sv)) \
+  $(wildcard tb/sram/*.sv) $(wildcard tb/cells/*.sv) tests/write_latency_tb.sv
+
+$(LATENCY_DIR)/Vwrite_latency_tb: $(LATENCY_SOURCES)
+	@mkdir -p $(@D)
+	verilator --binary --timing --top-module write_latency_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps -j 3 --Mdir $(@D)/obj -o ../Vwrite_latency_tb \
+	  $(LATENCY_SOURCES) > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; exit 1)
+
+write-latency: $(LATENCY_DIR)/Vwrite_latency_tb
+	-$(LATENCY_DIR)/Vwrite_latency_tb > $(LATENCY_DIR)/run.log 2>&1
+	@grep -E '^LATENCY' $(LATENCY_DIR)/run.log | head -80
+	@test "$$(grep -E '^LATENCY (PASS|FAIL)' $(LATENCY_DIR)/run.log | tail -1)" = "LATENCY PASS"

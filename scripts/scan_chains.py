@@ -291,6 +291,8 @@ def check(args):
             failed.append(index)
     if "SCAN DONE" not in log:
         failed.append("simulation did not finish")
+    if not re.search(r"^SIM EXIT 0$", log, re.M):
+        failed.append("simulator exit code")
     if traced["loose_flops"]:
         print(f"scan flops on no chain: {traced['loose_flops']}")
         failed.append("loose flops")
