@@ -78,6 +78,7 @@
   "spec": "doc/interface.rst",
   "model": "model/wcb_model.py",
   "macros": [
+    "wcb_partition",
     "fakeram_256x64",
     "fakeram7_256x32"
   ],
