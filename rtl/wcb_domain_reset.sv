@@ -3,10 +3,9 @@ module wcb_domain_reset (
   input  logic clk,
   input  logic rst_in_n,
   output logic rst_sync_n,
+  output logic rst_delay_n,
   output logic rst_domain_n
 );
-
-  logic rst_delay_n;
 
   wcb_reset_sync u_rst_sync (
     .clk(clk),

@@ -36,6 +36,18 @@ module wcb_partition
   output logic [3:0]    scan_out
 );
 
+  // Reset register
+  // The spine is too long for rst_n to reach a thousand resets and the SRAM enables in
+  // one cycle, so rst_n arrives one edge early and is registered here. The partition's
+  // registers take one copy and each bank its own.
+  logic       reset_n;
+  logic [1:0] bank_reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+    bank_reset_n <= {2{rst_n}};
+  end
+
   // Round input register
   logic          round_valid;
   logic [127:0]  round_select;
@@ -45,7 +57,7 @@ module wcb_partition
   logic          round_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       round_valid <= 1'b0;
     end else begin
       round_valid <= rnd_valid;
@@ -76,7 +88,7 @@ module wcb_partition
   logic [71:0] inject_flip;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       inject_arm <= 2'd0;
     end else begin
       inject_arm <= cfg_inj_arm;
@@ -120,7 +132,7 @@ module wcb_partition
 
   wcb_bank u_bank0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(bank_reset_n[0]),
     .scan_en(scan_en),
     .cfg_corr_en(corr_en),
     .cfg_drain_threshold(drain_threshold),
@@ -145,7 +157,7 @@ module wcb_partition
 
   wcb_bank u_bank1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(bank_reset_n[1]),
     .scan_en(scan_en),
     .cfg_corr_en(corr_en),
     .cfg_drain_threshold(drain_threshold),

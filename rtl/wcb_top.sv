@@ -39,9 +39,11 @@ module wcb_top
 
   // Resets
   logic                   rst_sync_n;
+  logic                   rst_delay_n;
   logic                   core_rst_n;
   logic                   part_rst_n;
   logic                   ring_rst_sync_n;
+  logic                   ring_rst_unused_n;
   logic                   ring_domain_rst_n;
 
   // Write path
@@ -135,12 +137,15 @@ module wcb_top
     .clk(clk),
     .rst_in_n(rst_n),
     .rst_sync_n(rst_sync_n),
+    .rst_delay_n(rst_delay_n),
     .rst_domain_n(core_rst_n)
   );
 
-  // One register carries the reset to all partitions
+  // Spine register of the partitions' reset. It takes the first flop after the
+  // synchronizer, not core_rst_n, because each partition registers rst_n once more
+  // at its input, so the partitions' own reset still follows core_rst_n by one edge.
   always_ff @(posedge clk) begin
-    part_rst_n <= core_rst_n;
+    part_rst_n <= rst_delay_n;
   end
 
   // Ring reset
@@ -148,6 +153,7 @@ module wcb_top
     .clk(ring_clk),
     .rst_in_n(ring_rst_n),
     .rst_sync_n(ring_rst_sync_n),
+    .rst_delay_n(ring_rst_unused_n),
     .rst_domain_n(ring_domain_rst_n)
   );
 
