@@ -85,8 +85,10 @@ targets:
 
 # Write and read latency
 # The testbench reaches into the design for the round register and the SRAM ports.
-# LATENCY_RTL names another RTL folder, as for the four-state run.
+# LATENCY_RTL names another RTL folder, as for the four-state run, and LATENCY_FLAGS adds
+# options to the build (--no-assert lets a faulty copy run past the RTL's own assertions).
 LATENCY_RTL ?= rtl
+LATENCY_FLAGS ?=
 LATENCY_DIR = $(CHECKS_DIR)/write-latency$(if $(filter-out rtl,$(LATENCY_RTL)),-$(notdir $(patsubst %/,%,$(dir $(LATENCY_RTL)))))
 LATENCY_SOURCES = $(LATENCY_RTL)/wcb_pkg.sv $(filter-out $(LATENCY_RTL)/wcb_pkg.sv,$(wildcard $(LATENCY_RTL)/*.sv)) \
   $(wildcard tb/sram/*.sv) $(wildcard tb/cells/*.sv) tests/write_latency_tb.sv
@@ -94,7 +96,7 @@ LATENCY_SOURCES = $(LATENCY_RTL)/wcb_pkg.sv $(filter-out $(LATENCY_RTL)/wcb_pkg.
 $(LATENCY_DIR)/Vwrite_latency_tb: $(LATENCY_SOURCES)
 	@mkdir -p $(@D)
 	verilator --binary --timing --top-module write_latency_tb -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1ps -j 3 --Mdir $(@D)/obj -o ../Vwrite_latency_tb \
+	  --timescale 1ns/1ps -j 3 $(LATENCY_FLAGS) --Mdir $(@D)/obj -o ../Vwrite_latency_tb \
 	  $(LATENCY_SOURCES) > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; exit 1)
 
 write-latency: $(LATENCY_DIR)/Vwrite_latency_tb
