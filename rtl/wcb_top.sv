@@ -113,6 +113,7 @@ module wcb_top
 
   // Ring
   logic                   ring_ready;
+  logic                   ring_in_taken;
   logic                   ring_corr_en;
   logic [4:0]             ring_drain_threshold;
   logic [3:0]             ring_inj_bank;
@@ -161,6 +162,12 @@ module wcb_top
   assign st_ready = store_ready & rst_sync_n;
   assign rd_ready = read_ready & rst_sync_n;
   assign ring_in_ready = ring_ready & ring_rst_sync_n;
+
+  // The ring node takes a packet on its own ready register, which its reset clears only
+  // two edges after ring_in_ready falls, so it is shown valid only while the port is ready.
+  // The store and read ports need no such mask, because what they take in those edges is
+  // flushed by core_rst_n before it reaches a bank or a response.
+  assign ring_in_taken = ring_in_valid & ring_in_ready;
 
   // Store port
   wcb_store_port u_store_port (
@@ -318,7 +325,7 @@ module wcb_top
   wcb_ring_node u_ring_node (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_domain_rst_n),
-    .ring_in_valid(ring_in_valid),
+    .ring_in_valid(ring_in_taken),
     .in_ready_q(ring_ready),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
