@@ -187,4 +187,24 @@ module wcb_bank (
     .evt_syndrome(evt_syndrome)
   );
 
+  // Credit balance
+  // The picker's credits plus the rounds in the round register and the partition's input
+  // register are rebuilt from this bank's ports. The shadow loses one for each round that
+  // leaves the input register and gains crd_return. With the returns in flight, the round
+  // in the lane select register and the allocated entries it must add up to the depth.
+`ifndef SYNTHESIS
+  logic [7:0] credit_shadow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_shadow <= 8'(wcb_pkg::COMBINE_DEPTH);
+    end else begin
+      credit_shadow <= credit_shadow - 8'(select_valid) + 8'(crd_return);
+    end
+  end
+
+  credit_balance: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credit_shadow + 8'(crd_return) + 8'(round_valid) + 8'(u_buffer.allocated_count) == 8'(wcb_pkg::COMBINE_DEPTH));
+`endif
+
 endmodule

@@ -624,40 +624,18 @@ module wcb_top
     .scan_out(part_scan_out[31:28])
   );
 
-  // Credit balance per bank: credits and returns at the top, returns leaving
-  // the partition, rounds not yet merged (three round stages) and allocated entries.
-  // The partition's allocated count is read through its hierarchy, so the
-  // check stays out of synthesis.
+  // Credit count per bank
+  // The picker's count must follow the rounds it sends and the returns it receives. The
+  // partitions check the rest of the balance against their own entries.
 `ifndef SYNTHESIS
-  logic [BANKS-1:0] bank_round;
+  for (genvar b = 0; b < BANKS; b++) begin : g_credit
+    logic bank_round;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank_round
-    assign bank_round[b] = rnd_valid & (|rnd_sel[64*b +: 64]);
-  end
+    assign bank_round = rnd_valid & (|rnd_sel[64*b +: 64]);
 
-  logic [7:0] allocated [BANKS];
-
-  assign allocated[0] = 8'(u_part0.u_bank0.u_buffer.allocated_count);
-  assign allocated[1] = 8'(u_part0.u_bank1.u_buffer.allocated_count);
-  assign allocated[2] = 8'(u_part1.u_bank0.u_buffer.allocated_count);
-  assign allocated[3] = 8'(u_part1.u_bank1.u_buffer.allocated_count);
-  assign allocated[4] = 8'(u_part2.u_bank0.u_buffer.allocated_count);
-  assign allocated[5] = 8'(u_part2.u_bank1.u_buffer.allocated_count);
-  assign allocated[6] = 8'(u_part3.u_bank0.u_buffer.allocated_count);
-  assign allocated[7] = 8'(u_part3.u_bank1.u_buffer.allocated_count);
-  assign allocated[8] = 8'(u_part4.u_bank0.u_buffer.allocated_count);
-  assign allocated[9] = 8'(u_part4.u_bank1.u_buffer.allocated_count);
-  assign allocated[10] = 8'(u_part5.u_bank0.u_buffer.allocated_count);
-  assign allocated[11] = 8'(u_part5.u_bank1.u_buffer.allocated_count);
-  assign allocated[12] = 8'(u_part6.u_bank0.u_buffer.allocated_count);
-  assign allocated[13] = 8'(u_part6.u_bank1.u_buffer.allocated_count);
-  assign allocated[14] = 8'(u_part7.u_bank0.u_buffer.allocated_count);
-  assign allocated[15] = 8'(u_part7.u_bank1.u_buffer.allocated_count);
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_balance
-    credit_balance: assert property (@(posedge clk) disable iff (!core_rst_n || !part_rst_n)
-      8'(credit_count[5*b +: 5]) + 8'(crd_return[2*b +: 2]) + 8'(bank_round[b]) + 8'($past(bank_round[b], 1)) +
-      8'($past(bank_round[b], 2)) + allocated[b] == 8'(COMBINE_DEPTH));
+    credit_follows: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+      $past(core_rst_n) === 1'b1 |->
+        credit_count[5*b +: 5] == $past(credit_count[5*b +: 5]) - 5'(bank_round) + 5'($past(crd_return[2*b +: 2])));
   end
 `endif
 
