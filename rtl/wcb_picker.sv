@@ -293,6 +293,8 @@ module wcb_picker
   end
 
   // Checks
+  // rst_n comes from flops without a reset pin and is unknown for the first edges, so
+  // only a known 1 enables them.
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     logic [LANES-1:0] bank_lanes;
 
@@ -302,20 +304,20 @@ module wcb_picker
       end
     end
 
-    credit_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       ({1'b0, credit[b]} + {4'd0, returned[b]}) <= {1'b0, DEPTH});
 
-    credit_flag: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       credit_ok[b] == (({1'b0, credit[b]} + {4'd0, returned[b]}) != 6'd0));
 
-    rows_match_lanes: assert property (@(posedge clk) disable iff (!rst_n)
+    rows_match_lanes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       valid |-> (has_rows[b] == (|(pend & bank_lanes))));
 
-    bank_takes_row: assert property (@(posedge clk) disable iff (!rst_n)
+    bank_takes_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       take[b] == (|(go & bank_lanes)));
   end
 
-  empty_has_no_rows: assert property (@(posedge clk) disable iff (!rst_n)
+  empty_has_no_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !valid |-> (pend == '0) && !issue);
 
 endmodule

@@ -137,13 +137,15 @@ module wcb_store_port
   assign decode_addr = entry_addr[decode_sel];
 
   // Checks
-  count_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  // rst_n comes from flops without a reset pin and is unknown for the first edges, so
+  // only a known 1 enables them.
+  count_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     count != 2'd3);
 
-  never_overfilled: assert property (@(posedge clk) disable iff (!rst_n)
+  never_overfilled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push && (count == 2'd2) |-> pop);
 
-  pop_needs_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_needs_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> (count != 2'd0));
 
 endmodule
