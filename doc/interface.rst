@@ -135,7 +135,13 @@ At every edge, for every bank::
     credits at the picker + rounds in flight to the bank
       + credits in flight back + allocated entries  =  COMBINE_DEPTH
 
-The testbench checks this equality at every edge.
+The picker's credits cannot be seen at the ports, so the RTL asserts this
+equality at every edge inside each bank, where the allocated entries are, from
+a copy of the picker's count that the bank keeps from its own rounds and
+returns. The top asserts that the picker's count follows the rounds sent and
+the returns received. Every testbench run checks both, in the four-state
+simulator and in the two-state runs, which are built with assertions on. A
+lost or doubled credit also shows at the ports, as a lost store or a stall.
 
 ``st_ready`` is 1 while the skid ahead of the picker has room. It falls while
 the warp in the picker has more than one picker cycle left, and once the skid

@@ -10,7 +10,7 @@ BENCH_BUILD_JOBS ?= 3
 
 $(BENCH_DIR)/Vwcb_tb: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --top-module wcb_tb -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert --top-module wcb_tb -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps -j $(BENCH_BUILD_JOBS) --Mdir $(BENCH_DIR)/obj -o ../Vwcb_tb \
 	  $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
