@@ -5,7 +5,7 @@ open_netlist
 set block [ord::get_db_block]
 
 if {[info exists core_utilization]} {
-  # core from cells and macros at the starting utilization
+  # outline from cells and macros at the starting utilization, core inside its margins
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -17,10 +17,17 @@ if {[info exists core_utilization]} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
-  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-  set rows [expr {int(round(sqrt($core_area / $core_aspect) / $kit_row_height))}]
-  set sites [expr {int(round($rows * $kit_row_height * $core_aspect / $kit_site_width))}]
   puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+  # The die height is a whole number of rows and the width follows from the aspect, so
+  # the outline keeps its ratio exactly. The core then comes out a little wider than the
+  # outline's ratio, because the same margin is taken off all four sides.
+  set die_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set die_rows [expr {int(round(sqrt($die_area / $core_aspect) / $kit_row_height))}]
+  set die_height [expr {$die_rows * $kit_row_height}]
+  set die_width [expr {$die_height * $core_aspect}]
+  set rows [expr {int(floor(($die_height - 2 * $core_margin) / $kit_row_height + 1e-6))}]
+  set sites [expr {int(floor(($die_width - 2 * $core_margin) / $kit_site_width + 1e-6))}]
 } else {
   # die from a row of hardened blocks above the spine and one below it
   set master [[ord::get_db] findMaster [lindex $block_masters 0]]
@@ -28,14 +35,16 @@ if {[info exists core_utilization]} {
   set die_width [expr {$blocks_per_row * $block_width + ($blocks_per_row - 1) * $block_channel + 2 * $block_edge}]
   set sites [expr {int(round(($die_width - 2 * $core_margin) / $kit_site_width))}]
   set rows [expr {int(round(($die_width / $core_aspect - 2 * $core_margin) / $kit_row_height))}]
+  set die_width [expr {$sites * $kit_site_width + 2 * $core_margin}]
+  set die_height [expr {$rows * $kit_row_height + 2 * $core_margin}]
 }
 set core_width [expr {$sites * $kit_site_width}]
 set core_height [expr {$rows * $kit_row_height}]
-puts [format "floorplan: core %.2f x %.2f um" $core_width $core_height]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
 set m $core_margin
 initialize_floorplan -site $kit_site \
-  -die_area [list 0 0 [expr {$core_width + 2 * $m}] [expr {$core_height + 2 * $m}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
 kit_make_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
