@@ -1,4 +1,4 @@
-# Final stage: fill, final database, DEF and netlist, extracted timing at the repair corners
+# Final stage: fill, final database, DEF and netlist, parasitics, extracted timing at the repair corners
 
 source [file join [file dirname [info script]] common.tcl]
 set corners $repair_corners
@@ -18,6 +18,7 @@ detailed_route -check_only -output_drc $dir/drc.rpt
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# extracted timing
+# extracted timing, and the parasitics for flat timing across the levels
 extract_parasitics -ext_model_file $kit_extraction_rules -for_timing
+write_spef $dir/final.spef
 report_stage final

@@ -15,10 +15,11 @@ proc scan_enable_net {} {
 }
 
 # The scan flop has more pins than the plain one, which swapMaster refuses, so the flop
-# is made anew under its old name with D, CLK and QN on their old nets.
+# is made anew under its old name with D, CLK and QN on their old nets, in its old region.
 proc swap_flop {inst master} {
   set block [ord::get_db_block]
   set name [$inst getName]
+  set region [$inst getRegion]
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -27,6 +28,7 @@ proc swap_flop {inst master} {
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $master $name]
   foreach {pin net} $nets { [$flop findITerm $pin] connect $net }
+  if {$region ne "NULL"} { $region addInst $flop }
   return $flop
 }
 
