@@ -1,5 +1,6 @@
 # Layout stages with laypnr: make floorplan-partition, place-partition, cts-partition,
-# route-partition, final-partition, abstract-partition, floorplan-top, place-top
+# route-partition, final-partition, abstract-partition, floorplan-top, place-top, cts-top,
+# route-top, final-top
 #
 # Each stage reads the database that the stage before it saved and saves its own in
 # $(PNR_BUILD)/DESIGN/STAGE/. A stage is redone only when the content of its inputs
@@ -19,7 +20,7 @@ PART_SETUP = $(FLOW_COMMON) flow/wcb_partition/setup.tcl
 TOP_SETUP = $(FLOW_COMMON) flow/wcb_top/setup.tcl
 
 .PHONY: floorplan-partition place-partition cts-partition route-partition final-partition
-.PHONY: abstract-partition floorplan-top place-top pnr-force
+.PHONY: abstract-partition floorplan-top place-top cts-top route-top final-top pnr-force
 floorplan-partition: $(P)/floorplan/floorplan.odb
 place-partition: $(P)/place/place.odb
 cts-partition: $(P)/cts/cts.odb
@@ -28,6 +29,9 @@ final-partition: $(P)/final/final.odb $(P)/final/final.gds
 abstract-partition: $(P)/abstract/wcb_partition.lef $(foreach c,$(PART_CORNERS),$(P)/abstract/wcb_partition_$(c).lib)
 floorplan-top: $(T)/floorplan/floorplan.odb
 place-top: $(T)/place/place.odb
+cts-top: $(T)/cts/cts.odb
+route-top: $(T)/route/route.odb
+final-top: $(T)/final/final.odb $(T)/final/final.gds
 pnr-force:
 
 # $(call pnr_inputs,FILES): rewrites the target only when the content of FILES changes
@@ -93,3 +97,21 @@ $(T)/place/inputs.md5: $(T)/floorplan/floorplan.odb pnr-force
 	$(call pnr_inputs,$< $(TOP_SDC) $(TOP_SETUP) flow/lib/place.tcl)
 $(T)/place/place.odb: $(T)/place/inputs.md5
 	$(call pnr_stage,wcb_top,place,$(TOP_NETLIST),$(TOP_SDC))
+
+# From the tree on, the top is repaired at SS and FF, so both partition views are inputs.
+TOP_VIEWS = $(P)/abstract/wcb_partition.lef $(P)/abstract/wcb_partition_SS.lib $(P)/abstract/wcb_partition_FF.lib
+
+$(T)/cts/inputs.md5: $(T)/place/place.odb $(TOP_VIEWS) pnr-force
+	$(call pnr_inputs,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/cts.tcl flow/wcb_top/clock.tcl)
+$(T)/cts/cts.odb: $(T)/cts/inputs.md5
+	$(call pnr_stage,wcb_top,cts,$(TOP_NETLIST),$(TOP_SDC))
+
+$(T)/route/inputs.md5: $(T)/cts/cts.odb pnr-force
+	$(call pnr_inputs,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/route.tcl)
+$(T)/route/route.odb: $(T)/route/inputs.md5
+	$(call pnr_stage,wcb_top,route,$(TOP_NETLIST),$(TOP_SDC))
+
+$(T)/final/inputs.md5: $(T)/route/route.odb pnr-force
+	$(call pnr_inputs,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/final.tcl)
+$(T)/final/final.odb: $(T)/final/inputs.md5
+	$(call pnr_stage,wcb_top,final,$(TOP_NETLIST),$(TOP_SDC))
