@@ -666,10 +666,11 @@ read this is the same edge as its ``rs_*``.
 Configuration. ``cfg_*`` other than ``cfg_inj_arm`` are quasi-static and come
 from top registers. ``cfg_inj_arm[lb]`` is 1 for one cycle per arm.
 
-Reset. While ``rst_n`` is 0 at an edge, the partition resets at that edge,
-ignores its inputs and loads 0 into ``crd_return``, ``rs_valid`` and
-``evt_valid``. It writes no SRAM from the second edge of its reset on. After
-reset every entry is free and no bank is armed.
+Reset. The partition registers ``rst_n`` at its input. When ``rst_n`` is 0 at
+an edge, the partition resets at the next edge, ignores its inputs and loads 0
+into ``crd_return``, ``rs_valid`` and ``evt_valid``. It writes no SRAM from the
+second edge of its reset on. After reset every entry is free and no bank is
+armed.
 
 
 Test ports

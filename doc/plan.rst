@@ -328,8 +328,11 @@ Resets
 
 ``rst_n`` goes into a two-flop synchronizer with asynchronous assertion
 (``rst_sync_n``) and then through two more plain flops (``core_rst_n``).
-``core_rst_n`` drives every synchronous reset in the top, and one more
-register in the spine gives the partitions their ``rst_n``. ``rst_sync_n``
+``core_rst_n`` drives every synchronous reset in the top. The spine register
+that gives the partitions their ``rst_n`` takes the first of the two plain
+flops, and each partition registers it again at its input, so a partition's
+registers leave reset on the same edge as the top's. The input register also
+keeps the long spine wire off the partition's 4,000 reset endpoints. ``rst_sync_n``
 is used only to force the ready outputs low. Each ready output is its ready
 register ANDed with ``rst_sync_n``, and the ready registers are cleared by
 ``core_rst_n``. The ring domain is built the same way from ``ring_rst_n``.
