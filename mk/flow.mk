@@ -3,7 +3,7 @@
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen
 FIGURES = doc/figures
 
-.PHONY: check-floorplan-partition picture-partition
+.PHONY: check-floorplan-partition picture-partition picture-top
 check-floorplan-partition: $(PNR_BUILD)/wcb_partition/place/place.odb
 	python3 scripts/check_floorplan.py $(PNR_BUILD)/wcb_partition/place/place.def \
 	  --setup flow/wcb_partition/setup.tcl
@@ -13,6 +13,17 @@ $(FIGURES)/wcb_partition_placed.png: $(PNR_BUILD)/wcb_partition/place/place.odb 
 	@mkdir -p $(@D)
 	$(PICTURE_ENV) PICTURE_DEF=$(PNR_BUILD)/wcb_partition/place/place.def PICTURE_PNG=$(CURDIR)/$@ \
 	  openroad -no_splash -exit scripts/picture.tcl > $(PNR_BUILD)/wcb_partition/place/picture.log 2>&1
+
+# At the top a cell is smaller than a pixel of a 640-pixel picture, and the viewer leaves
+# it out. The top is drawn eight times as wide and then shrunk to 640 pixels and 32
+# colours, which keeps the file small.
+picture-top: $(FIGURES)/wcb_top_placed.png
+$(FIGURES)/wcb_top_placed.png: $(PNR_BUILD)/wcb_top/place/place.odb scripts/picture.tcl
+	@mkdir -p $(@D)
+	$(PICTURE_ENV) PICTURE_DEF=$(PNR_BUILD)/wcb_top/place/place.def PICTURE_PNG=$(abspath $(PNR_BUILD))/wcb_top/place/picture.png \
+	  PICTURE_LEFS=$(abspath $(PNR_BUILD))/wcb_partition/abstract/wcb_partition.lef PICTURE_PIXELS=5120 \
+	  openroad -no_splash -exit scripts/picture.tcl > $(PNR_BUILD)/wcb_top/place/picture.log 2>&1
+	magick $(PNR_BUILD)/wcb_top/place/picture.png -resize 640x -colors 32 PNG8:$@
 
 .PHONY: spine-tracks
 spine-tracks: $(PNR_BUILD)/wcb_top/place/place.odb
@@ -32,3 +43,33 @@ $(PNR_BUILD)/wcb_partition/final/final.gds: $(PNR_BUILD)/wcb_partition/final/fin
 	  -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" \
 	  -rd empty='fakeram.*' > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/gds.log
+
+# GDS of the routed top, with the partition's GDS in its eight places
+$(PNR_BUILD)/wcb_top/final/final.gds: $(PNR_BUILD)/wcb_top/final/final.odb $(PNR_BUILD)/wcb_partition/final/final.gds scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(@D)/final.def -rd gds=$@ \
+	  -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(abspath $(PNR_BUILD))/wcb_partition/abstract/wcb_partition.lef" \
+	  -rd cells="$(KIT_GDS)" -rd blocks="$(abspath $(PNR_BUILD))/wcb_partition/final/final.gds" \
+	  -rd empty='fakeram.*' > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+# Flat timing across the levels: the top's and the partition's final netlists and
+# parasitics, one session for each mode and corner. The reports are always made anew,
+# and any missing file, section or negative slack fails.
+FLAT_DIR = $(PNR_BUILD)/wcb_top/flat
+FLAT_CORNERS = SS FF
+FLAT_SDC_func ?= constraints/wcb_top_func.sdc
+FLAT_SDC_shift ?= constraints/wcb_top_shift.sdc
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.rpt
+	@for mode in func shift; do for corner in $(FLAT_CORNERS); do \
+	  sdc=$$(case $$mode in func) echo $(FLAT_SDC_func);; shift) echo $(FLAT_SDC_shift);; esac); \
+	  echo "flat timing: $$mode at $$corner with $$sdc"; \
+	  FLAT_BUILD=$(PNR_BUILD) FLAT_MODE=$$mode FLAT_SDC=$$sdc FLAT_CORNER=$$corner \
+	    FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
+	    $(PNR) -log $(FLAT_DIR)/$${mode}_$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; }; \
+	done; done
+	python3 scripts/check_flat_timing.py $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))

@@ -1,6 +1,7 @@
 # GDS of a routed DEF with the cells' layouts merged in:
 #   klayout -zz -r scripts/def_to_gds.py -rd def=IN.def -rd gds=OUT.gds -rd tech=KIT.lyt
-#     -rd lefs="TECH.lef CELLS.lef ..." -rd cells="CELLS.gds ..." -rd empty=REGEXP
+#     -rd lefs="TECH.lef CELLS.lef ..." -rd cells="CELLS.gds ..." [-rd blocks="BLOCK.gds ..."]
+#     -rd empty=REGEXP
 # Cells that no GDS draws stay black boxes, and only those that match `empty` may.
 
 import re
@@ -32,6 +33,13 @@ def main():
     # cell layouts by name; the libraries' unused cells go again
     for path in cells.split():
         layout.read(path)
+
+    # A hardened block's GDS holds the kit's cells too. Only the cells that are still
+    # empty take its layout, so the kit's cells are not drawn twice.
+    skip = pya.LoadLayoutOptions()
+    skip.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    for path in blocks.split():
+        layout.read(path, skip)
     used = set(top.called_cells()) | {top.cell_index()}
     for cell in list(layout.top_cells()):
         if cell.cell_index() not in used:
@@ -58,6 +66,7 @@ gds_file = globals().get("gds")
 tech_file = globals().get("tech")
 lefs = globals().get("lefs", "")
 cells = globals().get("cells", "")
+blocks = globals().get("blocks", "")
 empty = globals().get("empty", "")
 if not (def_file and gds_file and tech_file):
     fail("def, gds and tech are needed")

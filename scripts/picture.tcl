@@ -1,5 +1,6 @@
 # Layout picture of a DEF: openroad -exit scripts/picture.tcl with PICTURE_DEF, PICTURE_PNG
-# and, for a top, PICTURE_LEFS naming the partitions' abstracts.
+# and, for a top, PICTURE_LEFS naming the partitions' abstracts. PICTURE_PIXELS sets the
+# width (640 unless given).
 
 source [file join [file dirname [info script]] ../flow/lib/kit.tcl]
 
@@ -21,4 +22,5 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -resolution [expr {$width / 640.0}] {*}$options $::env(PICTURE_PNG)
+set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 640}]
+save_image -resolution [expr {$width / double($pixels)}] {*}$options $::env(PICTURE_PNG)
