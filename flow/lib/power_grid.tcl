@@ -40,9 +40,12 @@ if {[llength $sram_masters] > 0} {
   add_pdn_connect -grid sram -layers {M5 M6}
 }
 
-# Hardened partitions: their M6 straps are pins, which the top's M7 straps cross.
+# Hardened partitions: their M6 straps are pins, which the top's M7 straps cross. The
+# core's M5 and M6 straps stop a halo short of a partition, because a strap end within a
+# spacing of the partition's M6 obstruction breaks the rule and the router cannot mend it.
 if {[llength $block_masters] > 0} {
-  define_pdn_grid -name partition -macro -cells $block_masters -voltage_domains CORE
+  define_pdn_grid -name partition -macro -cells $block_masters -voltage_domains CORE \
+    -halo [lrepeat 4 $block_grid_halo]
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch [dict get $grid_cut_pitch M6-M7]
 }
 

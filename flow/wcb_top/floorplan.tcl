@@ -16,7 +16,10 @@ proc bus {name high low} {
 # Partitions
 # u_part0 to u_part3 stand west to east above the spine in R0 and u_part4 to u_part7
 # below it in MX, so that every port edge faces the spine. Steps of 1.728 um keep the
-# blocks' pins on the top's M3, M5 and M7 tracks.
+# blocks' south pins on the top's M3, M5 and M7 tracks. The test pins are M4 stubs on
+# the west edge, on the partition's own M4 tracks. A copy in R0 keeps them on the top's
+# tracks with its origin on the track pitch, and a mirrored one needs its origin moved by
+# twice the track offset, otherwise the router finds no access to them.
 set parts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $block_masters} { lappend parts [list [$inst getName] $inst] }
@@ -25,8 +28,9 @@ set parts [lmap entry [lsort -dictionary -index 0 $parts] { lindex $entry 1 }]
 if {[llength $parts] != 2 * $blocks_per_row} { error "expected [expr {2 * $blocks_per_row}] partitions" }
 set part_width [ord::dbu_to_microns [[[lindex $parts 0] getMaster] getWidth]]
 set part_height [ord::dbu_to_microns [[[lindex $parts 0] getMaster] getHeight]]
-set north_y [snap [expr {$die_height - $block_edge - $part_height}] $kit_row_height]
-set south_y [expr {ceil($block_edge / $kit_row_height) * $kit_row_height}]
+lassign $block_side_track pitch offset
+set north_y [snap [expr {$die_height - $block_edge - $part_height}] $pitch]
+set south_y [expr {ceil(($block_edge + $part_height - 2 * $offset) / $pitch - 1e-6) * $pitch - $part_height + 2 * $offset}]
 set index 0
 foreach part $parts {
   set column [expr {$index % $blocks_per_row}]
@@ -103,4 +107,50 @@ set placed [concat $store_ports $read_ports $ring_ports $test_ports]
 foreach port [$block getBTerms] {
   if {[$port getSigType] in {POWER GROUND}} continue
   if {[$port getName] ni $placed} { error "port [$port getName] has no place in the top's pin plan" }
+}
+
+# Regions
+# Only plain register banks are held, because a region keeps every other cell out, and
+# logic whose registers were held would be left outside its walls. The store port's
+# entries take a band near the west edge, the round register a band across the spine
+# centre and the east response register a band near the east edge. The intake, the
+# picker's logic and the ring node find their places by wire length. A strip along each
+# edge is left to the port buffers, and the centre and east bands stop short of the
+# partitions, whose pin rows need the vertical tracks there. The taps skip the bands,
+# which stay narrow enough for the taps on either side to reach.
+proc fence_cells {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box { ord::microns_to_dbu $value }] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $region addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {!$count} { error "region $name holds no cells" }
+  puts [format "floorplan: region %s (%.1f %.1f %.1f %.1f) holds %d cells" $name {*}$box $count]
+}
+
+set core_llx [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_urx [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set store_west [expr {$core_llx + $port_buffer_strip}]
+fence_cells store [list $store_west $spine_low [expr {$store_west + $store_band}] $spine_high] {
+  u_store_port.g_entry*
+}
+fence_cells round [list [expr {$centre - $round_band / 2}] [expr {$spine_low + $band_inset}] \
+  [expr {$centre + $round_band / 2}] [expr {$spine_high - $band_inset}]] {
+  u_picker.g_part* u_picker.g_data*
+}
+set read_east [expr {$core_urx - $port_buffer_strip}]
+fence_cells read_out [list [expr {$read_east - $read_band}] [expr {$spine_low + $band_inset}] \
+  $read_east [expr {$spine_high - $band_inset}]] {
+  u_read_port.g_part*.out_slice* u_read_port.g_part*.u_out_gate* u_read_port.rd_rsp_*
 }

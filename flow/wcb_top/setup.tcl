@@ -10,10 +10,16 @@ set sram_masters {}
 set blocks_per_row 4
 set block_channel 8.0
 set block_edge 8.0
+set block_side_track {0.048 0.012}
 set core_aspect 2.0
 set core_margin 1.08
 set macro_row_halo 1.0
 set tap_distance 25
+set port_buffer_strip 10.0
+set store_band 30.0
+set round_band 24.0
+set band_inset 15.0
+set read_band 24.0
 
 # pins
 set pin_layers_side {M4 M6}
@@ -24,7 +30,7 @@ set pin_depth 0.27
 set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_wire_layer M5
-set route_adjustment 0.25
+set route_adjustment 0.15
 
 # power grid: M8 and M9 carry the mesh from the bumps, M7 crosses the partitions
 set grid_pin_layers {M9}
@@ -36,6 +42,7 @@ set grid_straps {
   {M9 1.6 21.6 10.8}
 }
 set grid_cut_pitch {M2-M5 {} M5-M6 {} M6-M7 0.078 M7-M8 {} M8-M9 0.114}
+set block_grid_halo 0.5
 
 # scan: core chain k runs through the top's own segment k into partition k
 set scan_enable_port scan_en
@@ -50,3 +57,15 @@ lappend scan_chains {scan_in[8] {port scan_out[8]} ring_clk}
 # placement
 set place_density 0.55
 set setup_margin 0
+
+# clock tree and repair, both limits in ps
+set repair_corners {SS FF}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 30
+set cts_max_slew 60
+set hold_margin 5
+set antenna_ratio_margin 10
+
+# Delay cells in SLVT buy no speed and count against the level's 28% SLVT share.
+lappend kit_dont_use HB*_ASAP7_75t_SL
