@@ -18,12 +18,20 @@ source [file join [file dirname [info script]] wcb_margins.sdc]
 # Its share of an output is that wire plus the capture register's setup (15 ps),
 # 400 ps with the derate. The partition keeps the rest of the 1111 ps: 651 ps from
 # its input pins and 711 ps to its output pins, uncertainty included.
+#
+# The earliest an input can change is the fastest clock-to-output of the top's driving
+# flop (SDFHx1 RVT, 33.3 ps at FF with a 5 ps clock slew and the least load) plus the
+# shortest connection in the top's layout, one INVxp33 (6.0 ps at FF, least slew and
+# load) and about 4 um of wire, which is not counted. With the early derate that is
+# 37 ps, taken down to 35 ps. A minimum of 0 put a hold buffer behind nearly every input.
+# The outputs keep 0, since the top's capture registers need no more than the spine wire
+# gives them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set spine_inputs [get_ports {rst_n rnd_* rq_* cfg_* scan_in*}]
 set spine_outputs [get_ports {crd_return* rs_* evt_*}]
 set_input_delay {*}$outside -max 460 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min 35 $spine_inputs
 set_output_delay {*}$outside -max 400 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 

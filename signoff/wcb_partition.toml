@@ -27,7 +27,7 @@ sdc = ["constraints/wcb_partition_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.46]
+input_ns = [0.035, 0.46]
 output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -36,7 +36,7 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.035, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
