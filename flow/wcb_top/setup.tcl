@@ -67,5 +67,7 @@ set cts_max_slew 60
 set hold_margin 5
 set antenna_ratio_margin 10
 
-# Delay cells in SLVT buy no speed and count against the level's 28% SLVT share.
-lappend kit_dont_use HB*_ASAP7_75t_SL
+# No delay cells: in the spine they were taken as slew buffers on long wires, where each
+# costs 60 to 80 ps, and in SLVT they also count against the level's 28% share. Hold
+# repair uses plain buffers.
+lappend kit_dont_use HB*_ASAP7_75t_*
