@@ -1,6 +1,6 @@
 # Layout stages with laypnr: make floorplan-partition, place-partition, cts-partition,
 # route-partition, final-partition, abstract-partition, floorplan-top, place-top, cts-top,
-# route-top, final-top
+# route-top, final-top, eco-top
 #
 # Each stage reads the database that the stage before it saved and saves its own in
 # $(PNR_BUILD)/DESIGN/STAGE/. A stage is redone only when the content of its inputs
@@ -20,7 +20,7 @@ PART_SETUP = $(FLOW_COMMON) flow/wcb_partition/setup.tcl
 TOP_SETUP = $(FLOW_COMMON) flow/wcb_top/setup.tcl
 
 .PHONY: floorplan-partition place-partition cts-partition route-partition final-partition
-.PHONY: abstract-partition floorplan-top place-top cts-top route-top final-top pnr-force
+.PHONY: abstract-partition floorplan-top place-top cts-top route-top final-top eco-top pnr-force
 floorplan-partition: $(P)/floorplan/floorplan.odb
 place-partition: $(P)/place/place.odb
 cts-partition: $(P)/cts/cts.odb
@@ -32,6 +32,7 @@ place-top: $(T)/place/place.odb
 cts-top: $(T)/cts/cts.odb
 route-top: $(T)/route/route.odb
 final-top: $(T)/final/final.odb $(T)/final/final.gds
+eco-top: $(T)/eco/eco.odb $(T)/eco/eco.gds
 pnr-force:
 
 # $(call pnr_inputs,FILES): rewrites the target only when the content of FILES changes
@@ -115,3 +116,8 @@ $(T)/final/inputs.md5: $(T)/route/route.odb pnr-force
 	$(call pnr_inputs,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/final.tcl)
 $(T)/final/final.odb: $(T)/final/inputs.md5
 	$(call pnr_stage,wcb_top,final,$(TOP_NETLIST),$(TOP_SDC))
+
+$(T)/eco/inputs.md5: $(T)/final/final.odb pnr-force
+	$(call pnr_inputs,$< $(T)/final/final.spef $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/eco.tcl $(wildcard flow/wcb_top/eco.tcl))
+$(T)/eco/eco.odb: $(T)/eco/inputs.md5
+	$(call pnr_stage,wcb_top,eco,$(TOP_NETLIST),$(TOP_SDC))
