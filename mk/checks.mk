@@ -13,7 +13,7 @@ checks: scan-partition xcheck write-latency targets
 # Chains are traced in the netlist, then a pattern is shifted through each at the
 # shift period and must come out after exactly the chain's length.
 SCAN_PART_NETLIST ?= $(BUILD)/wcb_partition/final/final.v
-SCAN_TOP_NETLIST ?= $(BUILD)/wcb_top/final/final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/wcb_top/eco/eco.v
 SCAN_PERIOD_NS = 10.0
 
 # $(call scan_run,DIR,TOP,NETLIST[,BLOCK_NETLIST])

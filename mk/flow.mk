@@ -44,9 +44,9 @@ $(PNR_BUILD)/wcb_partition/final/final.gds: $(PNR_BUILD)/wcb_partition/final/fin
 	  -rd empty='fakeram.*' > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/gds.log
 
-# GDS of the routed top, with the partition's GDS in its eight places
-$(PNR_BUILD)/wcb_top/final/final.gds: $(PNR_BUILD)/wcb_top/final/final.odb $(PNR_BUILD)/wcb_partition/final/final.gds scripts/def_to_gds.py
-	klayout -zz -r scripts/def_to_gds.py -rd def=$(@D)/final.def -rd gds=$@ \
+# GDS of the routed top and of its ECO, with the partition's GDS in its eight places
+$(PNR_BUILD)/wcb_top/%.gds: $(PNR_BUILD)/wcb_top/%.odb $(PNR_BUILD)/wcb_partition/final/final.gds scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(basename $@).def -rd gds=$@ \
 	  -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(abspath $(PNR_BUILD))/wcb_partition/abstract/wcb_partition.lef" \
 	  -rd cells="$(KIT_GDS)" -rd blocks="$(abspath $(PNR_BUILD))/wcb_partition/final/final.gds" \
 	  -rd empty='fakeram.*' > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }

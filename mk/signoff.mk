@@ -14,13 +14,13 @@ signoff: signoff-partition signoff-top signoff-checks
 signoff-partition: final-partition abstract-partition
 	signoff run signoff/wcb_partition.toml --out $(SIGNOFF_DIR)/wcb_partition
 
-signoff-top: signoff-partition final-top
+signoff-top: signoff-partition eco-top
 	signoff run signoff/wcb_top.toml --out $(SIGNOFF_DIR)/wcb_top
 
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory scan-partition scan-top xcheck write-latency flat-timing targets
 
-handoff: final-partition abstract-partition final-top
+handoff: final-partition abstract-partition eco-top
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/wcb_partition $(HANDOFF_DIR)/wcb_top
 	cp $(BUILD)/wcb_partition/final/final.gds $(HANDOFF_DIR)/wcb_partition/wcb_partition.gds
@@ -30,9 +30,9 @@ handoff: final-partition abstract-partition final-top
 	cp $(BUILD)/wcb_partition/final/*.spef $(HANDOFF_DIR)/wcb_partition/
 	cp constraints/wcb_partition_func.sdc constraints/wcb_partition_shift.sdc constraints/wcb_margins.sdc \
 	  $(HANDOFF_DIR)/wcb_partition/
-	cp $(BUILD)/wcb_top/final/final.gds $(HANDOFF_DIR)/wcb_top/wcb_top.gds
-	cp $(BUILD)/wcb_top/final/final.v $(HANDOFF_DIR)/wcb_top/wcb_top.v
-	cp $(BUILD)/wcb_top/final/*.spef $(HANDOFF_DIR)/wcb_top/
+	cp $(BUILD)/wcb_top/eco/eco.gds $(HANDOFF_DIR)/wcb_top/wcb_top.gds
+	cp $(BUILD)/wcb_top/eco/eco.v $(HANDOFF_DIR)/wcb_top/wcb_top.v
+	cp $(BUILD)/wcb_top/eco/*.spef $(HANDOFF_DIR)/wcb_top/
 	cp constraints/wcb_top_func.sdc constraints/wcb_top_shift.sdc constraints/wcb_top_crossings.sdc \
 	  constraints/wcb_margins.sdc $(HANDOFF_DIR)/wcb_top/
 	ls -l $(HANDOFF_DIR)/*

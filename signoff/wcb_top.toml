@@ -3,8 +3,8 @@ design = "designs/wcb_top.json"
 
 [files]
 synth = "build/wcb_top/synth/synth.v"
-def = "build/wcb_top/final/final.def"
-gds = "build/wcb_top/final/final.gds"
+def = "build/wcb_top/eco/eco.def"
+gds = "build/wcb_top/eco/eco.gds"
 
 [[macro]]
 name = "wcb_partition"

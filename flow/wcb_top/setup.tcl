@@ -71,3 +71,6 @@ set antenna_ratio_margin 10
 # costs 60 to 80 ps, and in SLVT they also count against the level's 28% share. Hold
 # repair uses plain buffers.
 lappend kit_dont_use HB*_ASAP7_75t_*
+
+# ECO on the routed top: sign-off extracts afresh and reads a few ps apart from the router
+set eco_setup_margin 10
