@@ -193,6 +193,16 @@ module wcb_bank (
   // leaves the input register and gains crd_return. With the returns in flight, the round
   // in the lane select register and the allocated entries it must add up to the depth.
 `ifndef SYNTHESIS
+  // The checks start at the first reset. rst_n comes from flops without a reset pin,
+  // which can read high for the first edges while the rest of the state is random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [7:0] credit_shadow;
 
   always_ff @(posedge clk) begin
@@ -203,7 +213,7 @@ module wcb_bank (
     end
   end
 
-  credit_balance: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_balance: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     credit_shadow + 8'(crd_return) + 8'(round_valid) + 8'(u_buffer.allocated_count) == 8'(wcb_pkg::COMBINE_DEPTH));
 `endif
 

@@ -293,8 +293,17 @@ module wcb_picker
   end
 
   // Checks
-  // rst_n comes from flops without a reset pin and is unknown for the first edges, so
-  // only a known 1 enables them.
+`ifndef SYNTHESIS
+  // The checks start at the first reset. rst_n comes from flops without a reset pin,
+  // which can read high for the first edges while the rest of the state is random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     logic [LANES-1:0] bank_lanes;
 
@@ -304,20 +313,21 @@ module wcb_picker
       end
     end
 
-    credit_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credit_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       ({1'b0, credit[b]} + {4'd0, returned[b]}) <= {1'b0, DEPTH});
 
-    credit_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credit_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       credit_ok[b] == (({1'b0, credit[b]} + {4'd0, returned[b]}) != 6'd0));
 
-    rows_match_lanes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    rows_match_lanes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       valid |-> (has_rows[b] == (|(pend & bank_lanes))));
 
-    bank_takes_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_takes_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       take[b] == (|(go & bank_lanes)));
   end
 
-  empty_has_no_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  empty_has_no_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !valid |-> (pend == '0) && !issue);
+`endif
 
 endmodule

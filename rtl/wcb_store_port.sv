@@ -137,15 +137,25 @@ module wcb_store_port
   assign decode_addr = entry_addr[decode_sel];
 
   // Checks
-  // rst_n comes from flops without a reset pin and is unknown for the first edges, so
-  // only a known 1 enables them.
-  count_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks start at the first reset. rst_n comes from flops without a reset pin,
+  // which can read high for the first edges while the rest of the state is random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  count_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     count != 2'd3);
 
-  never_overfilled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  never_overfilled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     push && (count == 2'd2) |-> pop);
 
-  pop_needs_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_needs_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     pop |-> (count != 2'd0));
+`endif
 
 endmodule

@@ -628,12 +628,22 @@ module wcb_top
   // The picker's count must follow the rounds it sends and the returns it receives. The
   // partitions check the rest of the balance against their own entries.
 `ifndef SYNTHESIS
+  // The checks start at the first reset. core_rst_n comes from flops without a reset pin,
+  // which can read high for the first edges while the rest of the state is random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_credit
     logic bank_round;
 
     assign bank_round = rnd_valid & (|rnd_sel[64*b +: 64]);
 
-    credit_follows: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    credit_follows: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_armed)
       $past(core_rst_n) === 1'b1 |->
         credit_count[5*b +: 5] == $past(credit_count[5*b +: 5]) - 5'(bank_round) + 5'($past(crd_return[2*b +: 2])));
   end
