@@ -1,8 +1,8 @@
 # What CI runs on every landing: make ci
 #
-# The function checks of both levels, the reference model, the partition from
-# synthesis through global placement with its floorplan check and equivalence, and
-# the constraints of both levels held to their limits before routing.
+# The function checks of both levels with mutants and coverage, the reference model,
+# the partition from synthesis through global placement with its floorplan check and
+# equivalence, and the constraints of both levels held to their limits before routing.
 
 CI_DIR = $(BUILD)/ci
 CI_PART_PLACED = $(BUILD)/wcb_partition/place
@@ -16,8 +16,8 @@ ci-model:
 	python3 tests/test_model.py
 
 ci-function:
-	signoff run signoff/wcb_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/function-top
-	signoff run signoff/wcb_partition.toml --only lock,design,bench,mutants --out $(CI_DIR)/function-partition
+	signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function-top
+	signoff run signoff/wcb_partition.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function-partition
 
 ci-place: place-partition synth-top
 
