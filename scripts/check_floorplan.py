@@ -205,7 +205,7 @@ def main():
             fail(f"flop {name} is not in a scan chain")
     chained = []
     lengths = []
-    repeaters = {n for n, c in design["components"].items() if re.match(r"(BUF|INV|HB)", c["master"])}
+    repeaters = {n for n, c in design["components"].items() if re.match(r"(BUF|INV|CKINV|HB)", c["master"])}
 
     def reach(net):
         """Scan inputs and ports behind a net, through buffers and inverters that repair added."""
