@@ -209,9 +209,20 @@ module wcb_bank_port (
   assign sram_write_data = write_data ^ (inject_flip[63:0] & {64{armed}});
   assign sram_write_check = write_check ^ (inject_flip[71:64] & {8{armed}});
 
+`ifndef SYNTHESIS
+  // The checks start at the first reset. rst_n comes from flops without a reset pin,
+  // which can read high for the first edges while the rest of the state is random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Local invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && checks_armed) begin
       assert (32'(read_valid) + 32'(write_valid) + 32'(rmw_read) <= 1)
         else $error("two users of the SRAM port at one edge");
       assert (!rmw_data_valid || rmw_phase == RMW_WAIT)
@@ -220,5 +231,6 @@ module wcb_bank_port (
         else $error("read-modify-write slot held past its write");
     end
   end
+`endif
 
 endmodule

@@ -270,9 +270,20 @@ module wcb_combine_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start at the first reset. rst_n comes from flops without a reset pin,
+  // which can read high for the first edges while the rest of the state is random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Local invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && checks_armed) begin
       assert (32'(allocated_count) == $countones(allocated))
         else $error("allocated_count differs from the allocated entries");
       assert (!(round_valid && round_miss) || |free_first)
@@ -297,12 +308,13 @@ module wcb_combine_buffer
   for (genvar e = 0; e < DEPTH; e++) begin : g_unique
     for (genvar f = e + 1; f < DEPTH; f++) begin : g_pair
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n === 1'b1 && checks_armed) begin
           assert (!(allocated[e] && allocated[f] && entry_row[e] == entry_row[f]))
             else $error("entries %0d and %0d hold one row", e, f);
         end
       end
     end
   end
+`endif
 
 endmodule
