@@ -560,6 +560,23 @@ repair picks flavours on the failing paths only, and the share is counted at
 each level after repair.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``5b52f1f``. Both levels were routed from it to GDS and
+run through the full sign-off. The measured die outlines are these:
+
+============  ====================  ==========================
+level         die (um)              core (um)
+============  ====================  ==========================
+partition     146.34 x 73.17        144.18 x 71.01
+top           625.37 x 312.66       eight partitions in two rows
+============  ====================  ==========================
+
+A later RTL change needs a reason from a sign-off report, a review case or a failing
+test, and its commit names that reason.
+
+
 Kit update
 ==========
 

@@ -1,6 +1,9 @@
 include = "signoff/wcb_top.limits.toml"
 design = "designs/wcb_top.json"
 
+# The top holds over 160,000 cells besides the eight partitions
+patience = 3
+
 [files]
 synth = "build/wcb_top/synth/synth.v"
 def = "build/wcb_top/eco/eco.def"

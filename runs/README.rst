@@ -1,0 +1,23 @@
+Runs
+====
+
+One row for each layout run with a record beside it. Slack is at SS for setup and at the
+worse of SS and FF for hold, in ps. Overflow is the first global route's, in tracks over
+the derated capacity, with the edges short of real tracks in parentheses.
+Area is the core for runs 001 and 005 and the die for the others. A dash means that the stage was not reached or the figure was not taken.
+
+=====================================  ==========  ==========  ========  =======  ===============  =====  ==============
+run                                    stage       WNS         TNS       hold     overflow         DRC    area (um2)
+=====================================  ==========  ==========  ========  =======  ===============  =====  ==============
+001 partition flow, stand-in           placement   +76.0       0         --       0                --     7,780
+002 top flow, stand-in                 placement   +92.5       0         --       0                --     --
+004 partition route, stand-in          sign-off    +124        0         +6       2,835            0      --
+005 partition route, depth 8           sign-off    +98.2       0         +7.9     22 edges (0)     0      9,113
+009 top placement                      placement   +58.6       0         --       --               --     195,550
+010 partition, depth 15, first full    sign-off    +88.4       0         +4.5     (0)              0      10,708
+011 top, first full                    eco         +10.4       0         +3.9     1,495 (0)        0      195,550
+=====================================  ==========  ==========  ========  =======  ===============  =====  ==============
+
+Runs 010 and 011 took the RTL at the freeze commit. Their slack is sign-off's for 010 and
+the ECO stage's own extracted figure for 011; ``runs/signoff.csv`` holds the recorded
+sign-off figures.
