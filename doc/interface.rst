@@ -338,10 +338,15 @@ A combining entry that is not full is written by read-modify-write when the
 free entries of its bank fall to the drain threshold (``CONTROL``, default 2)
 or when it has had no merge for 16 cycles. A bank has one read-modify-write in
 flight, and due entries take turns, starting after the entry that started
-last. The row is read, corrected, laid under the entry's bytes, encoded and
-written. An entry that a round fills during its read-modify-write is still
-written by it. A read-modify-write corrects single-bit errors whatever the
-correction enable says, and reports every error it finds as an event.
+last. A round whose row has no entry takes the lowest-numbered free entry of
+its bank, and the next read-modify-write takes the lowest-numbered due entry
+above the one that started last, or the lowest-numbered due entry when none
+is above it. For example, partial rows that open entries 0 to 3 one cycle
+apart and then stay idle are written in that order. The row is read,
+corrected, laid under the entry's bytes, encoded and written. An entry that a
+round fills during its read-modify-write is still written by it. A
+read-modify-write corrects single-bit errors whatever the correction enable
+says, and reports every error it finds as an event.
 
 If the read of a read-modify-write is uncorrectable and the entry does not
 hold all 8 bytes, the row is written with the read data under the entry's
