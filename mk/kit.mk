@@ -1,0 +1,11 @@
+# Updated ASAP7 kit: banned cells out, M2 to M4 wire capacitance up by 10%
+
+KIT_UPDATE_DIR = $(BUILD)/kit_update
+
+.PHONY: kit-update test-kit
+
+kit-update:
+	python3 scripts/derive_kit.py $(KIT_UPDATE_DIR)
+
+test-kit: kit-update
+	python3 tests/test_derived_kit.py --kit $(KIT_UPDATE_DIR)
