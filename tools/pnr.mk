@@ -15,12 +15,13 @@ PART_CORNERS = SS TT FF
 
 P := $(PNR_BUILD)/wcb_partition
 T := $(PNR_BUILD)/wcb_top
-FLOW_COMMON = flow/lib/common.tcl flow/lib/kit.tcl flow/lib/scan.tcl
+FLOW_HOOKS = tools/hooks
+FLOW_COMMON = flow/lib/common.tcl flow/lib/kit.tcl flow/lib/scan.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 PART_SETUP = $(FLOW_COMMON) flow/wcb_partition/setup.tcl
 TOP_SETUP = $(FLOW_COMMON) flow/wcb_top/setup.tcl
 
 .PHONY: floorplan-partition place-partition cts-partition route-partition final-partition
-.PHONY: abstract-partition floorplan-top place-top cts-top route-top final-top eco-top pnr-force
+.PHONY: abstract-partition abstract-top floorplan-top place-top cts-top route-top final-top eco-top pnr-force
 floorplan-partition: $(P)/floorplan/floorplan.odb
 place-partition: $(P)/place/place.odb
 cts-partition: $(P)/cts/cts.odb
@@ -33,6 +34,7 @@ cts-top: $(T)/cts/cts.odb
 route-top: $(T)/route/route.odb
 final-top: $(T)/final/final.odb $(T)/final/final.gds
 eco-top: $(T)/eco/eco.odb $(T)/eco/eco.gds
+abstract-top: $(T)/abstract/wcb_top.lef $(foreach c,$(PART_CORNERS),$(T)/abstract/wcb_top_$(c).lib)
 pnr-force:
 
 # $(call pnr_inputs,FILES): rewrites the target only when the content of FILES changes
@@ -45,7 +47,7 @@ endef
 # SDC is the one read, the others are only inputs that it sources
 define pnr_stage
 @mkdir -p $(@D)
-FLOW_DESIGN=$(1) FLOW_BUILD=$(PNR_BUILD) FLOW_NETLIST=$(3) FLOW_SDC=$(firstword $(4)) \
+FLOW_DESIGN=$(1) FLOW_BUILD=$(PNR_BUILD) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_NETLIST=$(3) FLOW_SDC=$(firstword $(4)) \
   $(if $(5),FLOW_CORNERS="$(5)") \
   $(PNR) -log $(@D)/$(2)$(if $(5),_$(5)).log flow/lib/$(2).tcl > /dev/null 2>&1 \
   || { tail -30 $(@D)/$(2)$(if $(5),_$(5)).log; rm -f $@; exit 1; }
@@ -118,6 +120,28 @@ $(T)/final/final.odb: $(T)/final/inputs.md5
 	$(call pnr_stage,wcb_top,final,$(TOP_NETLIST),$(TOP_SDC))
 
 $(T)/eco/inputs.md5: $(T)/final/final.odb pnr-force
-	$(call pnr_inputs,$< $(T)/final/final.spef $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/eco.tcl $(wildcard flow/wcb_top/eco.tcl))
+	$(call pnr_inputs,$< $(T)/final/final.spef $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/eco.tcl flow/lib/eco_route.tcl $(wildcard flow/wcb_top/eco.tcl))
 $(T)/eco/eco.odb: $(T)/eco/inputs.md5
 	$(call pnr_stage,wcb_top,eco,$(TOP_NETLIST),$(TOP_SDC))
+
+# The top's own abstract and timing views, from the ECO stage, one corner a session
+TOP_ALL_VIEWS = $(TOP_VIEWS) $(P)/abstract/wcb_partition_TT.lib
+$(T)/abstract/inputs.md5: $(T)/eco/eco.odb pnr-force
+	$(call pnr_inputs,$< $(TOP_ALL_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/abstract.tcl)
+$(T)/abstract/wcb_top.lef: ABSTRACT_SOURCE = eco
+$(T)/abstract/wcb_top.lef: $(T)/abstract/inputs.md5
+	$(call pnr_stage,wcb_top,abstract,$(TOP_NETLIST),$(TOP_SDC),SS)
+$(T)/abstract/wcb_top_%.lib: ABSTRACT_SOURCE = eco
+$(T)/abstract/wcb_top_%.lib: $(T)/abstract/inputs.md5 $(T)/abstract/wcb_top.lef
+	$(call pnr_stage,wcb_top,abstract,$(TOP_NETLIST),$(TOP_SDC),$*)
+
+# Plain constraints of each mode for the hand-off: $(call plain_sdc,DESIGN,SOURCE,MODE,SDC)
+define plain_sdc
+@mkdir -p $(@D)
+FLOW_DESIGN=$(1) FLOW_BUILD=$(PNR_BUILD) FLOW_HOOKS=$(FLOW_HOOKS) ABSTRACT_SOURCE=$(2) FLOW_MODE=$(3) FLOW_SDC=$(4) \
+  $(PNR) -log $(@D)/$(1)_$(3).log flow/lib/write_sdc.tcl > /dev/null 2>&1 || { tail -20 $(@D)/$(1)_$(3).log; rm -f $@; exit 1; }
+endef
+$(P)/handoff/wcb_partition_%.sdc: $(P)/final/final.odb constraints/wcb_partition_%.sdc flow/lib/write_sdc.tcl
+	$(call plain_sdc,wcb_partition,final,$*,constraints/wcb_partition_$*.sdc)
+$(T)/handoff/wcb_top_%.sdc: $(T)/eco/eco.odb constraints/wcb_top_%.sdc flow/lib/write_sdc.tcl
+	$(call plain_sdc,wcb_top,eco,$*,constraints/wcb_top_$*.sdc)

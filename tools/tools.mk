@@ -7,4 +7,4 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 SIM = poppy sim
 EQUIV = eqcheck
 
--include tools/synth.mk tools/equiv.mk tools/pnr.mk tools/sim.mk tools/checks.mk
+-include tools/synth.mk tools/equiv.mk tools/pnr.mk tools/kit_eco.mk tools/sim.mk tools/checks.mk
