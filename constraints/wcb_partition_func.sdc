@@ -37,10 +37,9 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Test interface
 #
-# In this mode the scan enable deselects every scan input, and a chain's last flop
-# drives scan_out across the top to its test ports on the south edge: up to about
-# 590 um, 560 ps at SS, plus the 20% of the period (222 ps) that the top keeps
-# at its port, 780 ps. The partition keeps 331 ps, enough for a chain that ends
-# next to its test pins.
+# In this mode the scan enable deselects every scan input. A chain's last flop drives
+# scan_out into the partition's next chain or, for the last one, into the top's own
+# segment of the chain, which starts beside the pin. The budget of 780 ps outside
+# leaves the partition 331 ps, enough for a chain that ends next to its test pins.
 set_output_delay {*}$outside -max 780 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

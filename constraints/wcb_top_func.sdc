@@ -42,8 +42,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan ports, south edge
 #
-# Idle in this mode, they get 20% of their clock's period, which leaves a
-# partition's chain end the time to cross the top. Chain 8 runs on ring_clk.
+# Idle in this mode, they get 20% of their clock's period outside the top. A core
+# chain enters at its partition's west pins and leaves from the top's own segment.
+# Chain 8 runs on ring_clk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $core_scan_in

@@ -683,6 +683,6 @@ Test ports
 
 ``scan_en`` is 0 in functional mode. In shift mode both clocks run at 10 ns
 with ``scan_en`` at 1, and ``scan_in[k]`` shifts through chain k to
-``scan_out[k]``. Core chain k runs through the top's own segment k and then
-through the four chains of partition k. The ring chain, ``scan_in[8]``,
+``scan_out[k]``. Core chain k runs through the four chains of partition k
+and then through the top's own segment k. The ring chain, ``scan_in[8]``,
 holds the ring-domain flops.

@@ -73,3 +73,29 @@ flat-timing:
 	    || { tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; }; \
 	done; done
 	python3 scripts/check_flat_timing.py $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
+
+# What-if timing with M2 to M4 capacitance raised by 10%, as the kit update will have it,
+# on the installed kit's cells: each level extracted with the updated rules and timed
+# alone at its repair corners, then flat in func mode at SS and FF.
+WHATIF_DIR = $(PNR_BUILD)/what_if
+WHATIF_RULES = $(KIT_UPDATE_DIR)/rcx_patterns.rules
+
+.PHONY: what-if
+what-if: kit-update
+	@mkdir -p $(WHATIF_DIR)
+	@rm -f $(WHATIF_DIR)/*.rpt
+	FLOW_DESIGN=wcb_partition FLOW_BUILD=$(PNR_BUILD) WHATIF_STAGE=final WHATIF_RULES=$(WHATIF_RULES) \
+	  WHATIF_SPEF=$(WHATIF_DIR)/wcb_partition.spef WHATIF_REPORT=$(WHATIF_DIR)/wcb_partition.rpt \
+	  $(PNR) -log $(WHATIF_DIR)/wcb_partition.log scripts/what_if.tcl > /dev/null 2>&1 || { tail -5 $(WHATIF_DIR)/wcb_partition.log; exit 1; }
+	FLOW_DESIGN=wcb_top FLOW_BUILD=$(PNR_BUILD) WHATIF_STAGE=eco WHATIF_RULES=$(WHATIF_RULES) \
+	  WHATIF_SPEF=$(WHATIF_DIR)/wcb_top.spef WHATIF_REPORT=$(WHATIF_DIR)/wcb_top.rpt \
+	  $(PNR) -log $(WHATIF_DIR)/wcb_top.log scripts/what_if.tcl > /dev/null 2>&1 || { tail -5 $(WHATIF_DIR)/wcb_top.log; exit 1; }
+	@for corner in $(FLAT_CORNERS); do \
+	  FLAT_BUILD=$(PNR_BUILD) FLAT_MODE=func FLAT_SDC=$(FLAT_SDC_func) FLAT_CORNER=$$corner \
+	    FLAT_TOP_SPEF=$(WHATIF_DIR)/wcb_top.spef FLAT_PART_SPEF=$(WHATIF_DIR)/wcb_partition.spef \
+	    FLAT_REPORT=$(WHATIF_DIR)/flat_func_$$corner.rpt \
+	    $(PNR) -log $(WHATIF_DIR)/flat_func_$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(WHATIF_DIR)/flat_func_$$corner.log; exit 1; }; \
+	done
+	@cat $(WHATIF_DIR)/wcb_partition.rpt $(WHATIF_DIR)/wcb_top.rpt
+	@grep -H "^setup\|^hold" $(WHATIF_DIR)/flat_func_*.rpt

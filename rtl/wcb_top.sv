@@ -364,7 +364,7 @@ module wcb_top
     .clear_start(clear_start)
   );
 
-  // Scan chains: partition k's four chains follow top chain k
+  // Scan chains: chain k runs through partition k's four chains, and layout adds the top's segment k behind them
   for (genvar k = 0; k < PARTS; k++) begin : g_scan
     assign part_scan_in[4*k] = scan_in[k];
     assign part_scan_in[4*k+1] = part_scan_out[4*k];

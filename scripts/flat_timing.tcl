@@ -10,10 +10,10 @@ set sdc $::env(FLAT_SDC)
 set report $::env(FLAT_REPORT)
 set parts {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
 
-set top_netlist $build/wcb_top/eco/eco.v
-set top_spef $build/wcb_top/eco/eco.spef
-set part_netlist $build/wcb_partition/final/final.v
-set part_spef $build/wcb_partition/final/final.spef
+set top_netlist [expr {[info exists ::env(FLAT_TOP_NETLIST)] ? $::env(FLAT_TOP_NETLIST) : "$build/wcb_top/eco/eco.v"}]
+set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : "$build/wcb_top/eco/eco.spef"}]
+set part_netlist [expr {[info exists ::env(FLAT_PART_NETLIST)] ? $::env(FLAT_PART_NETLIST) : "$build/wcb_partition/final/final.v"}]
+set part_spef [expr {[info exists ::env(FLAT_PART_SPEF)] ? $::env(FLAT_PART_SPEF) : "$build/wcb_partition/final/final.spef"}]
 foreach file [list $top_netlist $top_spef $part_netlist $part_spef $sdc] {
   if {![file readable $file]} { error "flat timing: $file is missing" }
 }

@@ -24,7 +24,7 @@ open_stage $source_stage
 
 switch $source_stage {
   place - cts { estimate_parasitics -placement }
-  final { extract_parasitics -ext_model_file $kit_extraction_rules -for_timing }
+  final - eco { extract_parasitics -ext_model_file $kit_extraction_rules -for_timing }
   default { estimate_parasitics -global_routing }
 }
 

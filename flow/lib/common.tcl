@@ -15,6 +15,15 @@ source flow/$design/setup.tcl
 if {[info exists ::env(FLOW_NETLIST)]} { set netlist $::env(FLOW_NETLIST) }
 if {[info exists ::env(FLOW_SDC)]} { set sdc_files $::env(FLOW_SDC) }
 if {[info exists ::env(FLOW_CORNERS)]} { set corners $::env(FLOW_CORNERS) }
+if {[info exists ::env(FLOW_TRIAL)]} { source $::env(FLOW_TRIAL) }
+
+# Steps of the router's own, where the build names a folder of them. They run at global
+# level, so they see the stage's settings.
+proc flow_hook {point} {
+  if {![info exists ::env(FLOW_HOOKS)]} return
+  set file $::env(FLOW_HOOKS)/$point.tcl
+  if {[file exists $file]} { uplevel #0 [list source $file] }
+}
 
 proc stage_dir {stage} {
   set dir $::design_dir/$stage

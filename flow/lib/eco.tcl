@@ -1,6 +1,8 @@
-# ECO stage on the routed database: threshold swaps on the extracted parasitics
+# ECO stage on the routed database: threshold swaps for setup, then hold buffers with
+# incremental placement and routing
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set corners $repair_corners
 open_stage final
 set dir [stage_dir eco]
@@ -15,9 +17,29 @@ report_stage eco before
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp \
   -skip_size_down -setup_margin $eco_setup_margin
 
+# Hold: buffers only at the ends that miss the margin, placed and routed incrementally
+remove_fillers
+global_route -start_incremental
+set old_places [cell_places]
+set old_pins [net_pins]
+set eco_setup_options {-skip_pin_swap -skip_gate_cloning -skip_last_gasp}
+set eco_hold_options {-skip_pin_swap -skip_gate_cloning -skip_last_gasp}
+flow_hook eco_repair
+repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+route_changes hold $old_places $old_pins
+
 # edits of the block's own
 if {[file exists flow/$design/eco.tcl]} { source flow/$design/eco.tcl }
 
+# fill
+filler_placement [concat $kit_decap_cells $kit_fill_cells]
+global_connect
+check_placement -verbose
+
+# The files are written before extraction, which drops the router's patches.
 save_stage eco
-file copy -force $design_dir/final/final.spef $dir/eco.spef
+
+detailed_route -check_only -output_drc $dir/drc.rpt
+extract_parasitics -ext_model_file $kit_extraction_rules -for_timing
+write_spef $dir/eco.spef
 report_stage eco

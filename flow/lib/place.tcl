@@ -12,21 +12,29 @@ set chains {}
 foreach clock [lsort -unique [lmap chain $scan_chains { lindex $chain 2 }]] {
   set specs [lsearch -all -inline -index 2 $scan_chains $clock]
   set flops [scan_flops $clock]
-  if {$scan_order_style eq "bands"} {
-    set orders [scan_order $flops [llength $specs]]
-  } else {
-    set orders [scan_order_to_ends $flops [lmap spec $specs { lindex $spec 1 }]]
+  switch $scan_order_style {
+    bands { set orders [scan_order $flops [llength $specs]] }
+    ends { set orders [scan_order_to_ends $flops [lmap spec $specs { lindex $spec 1 }]] }
+    starts {
+      set orders [lmap order [scan_order_to_ends $flops [lmap spec $specs { scan_anchor [lindex $spec 0] }]] {
+        lreverse $order
+      }]
+    }
   }
   foreach spec $specs order $orders {
-    lassign $spec scan_in end
-    scan_stitch $scan_in $end $order
-    lappend chains [list $scan_in $end $order]
+    lassign $spec start end
+    scan_stitch $start $end $order
+    lappend chains [list $start $end $order]
   }
   puts "place: [llength $flops] scan flops on $clock in [llength $specs] chains"
 }
 scan_write_chains $dir/scan_chains.txt $chains
 set unchained [expr {[llength [scan_flops]] - [tcl::mathop::+ {*}[lmap chain $chains { llength [lindex $chain 2] }]]}]
 if {$unchained} { error "$unchained scan flops are on no chain's clock" }
+
+# layer ranges of the long buses, and the level's own settings for the repairs
+flow_hook place_layers
+if {[info exists opt_config]} { set_opt_config {*}$opt_config }
 
 # timing-driven placement on the stitched netlist
 global_placement -timing_driven -routability_driven -incremental -density $place_density

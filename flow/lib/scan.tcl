@@ -212,22 +212,31 @@ proc free_tied_port {port} {
   }
 }
 
-# A chain runs from the net of its scan-in port through each flop's SI and QN to its end,
-# which is an output port or the scan-in pin of a hardened block.
-proc scan_stitch {scan_in end flops} {
-  set block [ord::get_db_block]
-  set in_port [$block findBTerm $scan_in]
-  set net [$in_port getNet]
-  if {$net eq "NULL"} { error "scan input $scan_in has no net" }
+# A chain start is a scan-in port or a hardened block's scan-out pin.
+proc scan_anchor {start} {
+  if {[lindex $start 0] eq "pin"} { return $start }
+  return [list port $start]
+}
 
-  if {[lindex $end 0] eq "port"} {
-    set out_port [$block findBTerm [lindex $end 1]]
-    free_tied_port $out_port
+proc scan_start_net {start} {
+  set block [ord::get_db_block]
+  lassign [scan_anchor $start] kind name
+  if {$kind eq "pin"} {
+    lassign [split $name /] inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
   } else {
-    lassign [split [lindex $end 1] /] inst_name pin_name
-    set end_pin [[$block findInst $inst_name] findITerm $pin_name]
-    $end_pin disconnect
+    set net [[$block findBTerm $name] getNet]
   }
+  if {$net eq "NULL"} { error "scan chain start $name has no net" }
+  return $net
+}
+
+# A chain runs from its start through each flop's SI and QN to its end, which is an output
+# port or the scan-in pin of a hardened block. The flops are joined before the end is
+# freed, since the start's net may be the one that the RTL gives the end port.
+proc scan_stitch {start end flops} {
+  set block [ord::get_db_block]
+  set net [scan_start_net $start]
 
   foreach flop $flops {
     [$flop findITerm SI] connect $net
@@ -235,8 +244,13 @@ proc scan_stitch {scan_in end flops} {
   }
 
   if {[lindex $end 0] eq "port"} {
+    set out_port [$block findBTerm [lindex $end 1]]
+    free_tied_port $out_port
     $out_port connect $net
   } else {
+    lassign [split [lindex $end 1] /] inst_name pin_name
+    set end_pin [[$block findInst $inst_name] findITerm $pin_name]
+    $end_pin disconnect
     $end_pin connect $net
   }
 }

@@ -57,4 +57,4 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
 set cts_macro_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 25
 set cts_max_slew 60
-set hold_margin 0
+set hold_margin 10

@@ -44,18 +44,21 @@ set grid_straps {
 set grid_cut_pitch {M2-M5 {} M5-M6 {} M6-M7 0.078 M7-M8 {} M8-M9 0.114}
 set block_grid_halo 0.5
 
-# scan: core chain k runs through the top's own segment k into partition k
+# scan: core chain k runs from scan_in[k] through partition k's four chains, as the RTL
+# wires them, and then through the top's own segment k to scan_out[k]. The partitions'
+# pins thus keep their RTL nets, and only the top's scan-out ports are rewired.
 set scan_enable_port scan_en
 set scan_exclude {*u_rst_sync.* *.u_sync_*}
-set scan_order_style ends
+set scan_order_style starts
 set scan_chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  lappend scan_chains [list "scan_in\[$chain\]" [list pin "u_part$chain/scan_in\[0\]"] clk]
+  lappend scan_chains [list [list pin "u_part$chain/scan_out\[3\]"] [list port "scan_out\[$chain\]"] clk]
 }
 lappend scan_chains {scan_in[8] {port scan_out[8]} ring_clk}
 
 # placement
 set place_density 0.55
+
 set setup_margin 0
 
 # clock tree and repair, both limits in ps
@@ -63,8 +66,8 @@ set repair_corners {SS FF}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
-set cts_max_slew 60
-set hold_margin 5
+set cts_max_slew 50
+set hold_margin 10
 set antenna_ratio_margin 10
 
 # No delay cells: in the spine they were taken as slew buffers on long wires, where each

@@ -1,0 +1,83 @@
+# Incremental placement and routing of the cells and nets that an ECO step changed
+
+# Pins of every net, with their shapes' boxes: a net whose pins changed or moved gets new wires.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    foreach bterm [$net getBTerms] { lappend list [$bterm getName] }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return $places
+}
+
+# Cells that kept their master and place are locked while the changed ones are legalized,
+# then the wires of every net whose pins changed or moved are taken up and routed again.
+proc route_changes {step old_places old_pins} {
+  global dir signal_layers
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $old_places $name] || [dict get $old_places $name] ne "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
+
+  set moved 0
+  dict for {name place} [cell_places] {
+    if {![dict exists $old_places $name] || [dict get $old_places $name] ne $place} { incr moved }
+  }
+  set rewired 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rewired
+  }
+  puts "eco: $step changed or moved $moved cells, $rewired nets to route"
+  global_route -end_incremental
+
+  # An ECO's detailed route can stop at a pin without access point (DRT-1231) on a net
+  # that was not touched. The wires of the nets that it names are taken up too, and the
+  # route is run once more.
+  lassign [split $signal_layers -] bottom_layer top_layer
+  if {[catch {
+    detailed_route -output_drc $dir/${step}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  } message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    set nets {}
+    foreach word [regexp -all -inline {[^\s,;:'"()]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} { set net [$iterm getNet] }
+      }
+      if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
+    }
+    if {![llength $nets]} { error "eco: DRT-1231 names no net: $message" }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: DRT-1231, [llength $nets] more nets taken up"
+    detailed_route -output_drc $dir/${step}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  }
+}
