@@ -2,14 +2,15 @@
 #
 # The function checks of both levels with mutants and coverage, the reference model,
 # the partition from synthesis through global placement with its floorplan check and
-# equivalence, and the constraints of both levels held to their limits before routing.
+# equivalence, the constraints of both levels held to their limits before routing, and
+# the updated kit derived and tested against the installed one.
 
 CI_DIR = $(BUILD)/ci
 CI_PART_PLACED = $(BUILD)/wcb_partition/place
 
-.PHONY: ci ci-model ci-function ci-place ci-floorplan ci-equiv ci-early
+.PHONY: ci ci-model ci-function ci-place ci-floorplan ci-equiv ci-early ci-kit
 
-ci: ci-model ci-function ci-place ci-floorplan ci-equiv ci-early
+ci: ci-model ci-function ci-place ci-floorplan ci-equiv ci-early ci-kit
 	@echo "ci: every step passed"
 
 ci-model:
@@ -30,3 +31,5 @@ ci-equiv: place-partition
 ci-early: place-partition synth-top
 	signoff run signoff/wcb_partition.toml --early $(CI_PART_PLACED)/place.def --out $(CI_DIR)/early-partition
 	signoff run signoff/wcb_top.toml --early $(BUILD)/wcb_top/synth/synth.v --out $(CI_DIR)/early-top
+
+ci-kit: test-kit

@@ -4,7 +4,9 @@ KIT_UPDATE_DIR = $(BUILD)/kit_update
 
 .PHONY: kit-update test-kit
 
-kit-update:
+kit-update: $(KIT_UPDATE_DIR)/setRC.tcl
+
+$(KIT_UPDATE_DIR)/setRC.tcl: scripts/derive_kit.py
 	python3 scripts/derive_kit.py $(KIT_UPDATE_DIR)
 
 test-kit: kit-update

@@ -8,8 +8,10 @@ SIGNOFF_DIR = $(BUILD)/signoff
 HANDOFF_DIR = $(BUILD)/handoff
 
 .PHONY: signoff signoff-partition signoff-top signoff-checks handoff
+.PHONY: signoff-partition-kit signoff-top-kit signoff-checks-kit
 
-signoff: signoff-partition signoff-top signoff-checks
+signoff: signoff-partition signoff-top signoff-partition-kit signoff-top-kit signoff-checks \
+  signoff-checks-kit handoff
 
 signoff-partition: final-partition abstract-partition
 	signoff run signoff/wcb_partition.toml --out $(SIGNOFF_DIR)/wcb_partition
@@ -18,21 +20,54 @@ signoff-top: signoff-partition eco-top
 	signoff run signoff/wcb_top.toml --out $(SIGNOFF_DIR)/wcb_top
 
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory scan-partition scan-top xcheck write-latency flat-timing targets
+	$(MAKE) --no-print-directory scan-partition scan-top xcheck write-latency flat-timing targets what-if
 
-handoff: final-partition abstract-partition eco-top
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/wcb_partition $(HANDOFF_DIR)/wcb_top
-	cp $(BUILD)/wcb_partition/final/final.gds $(HANDOFF_DIR)/wcb_partition/wcb_partition.gds
-	cp $(BUILD)/wcb_partition/final/final.v $(HANDOFF_DIR)/wcb_partition/wcb_partition.v
-	cp $(BUILD)/wcb_partition/abstract/wcb_partition.lef $(BUILD)/wcb_partition/abstract/wcb_partition_*.lib \
-	  $(HANDOFF_DIR)/wcb_partition/
-	cp $(BUILD)/wcb_partition/final/*.spef $(HANDOFF_DIR)/wcb_partition/
-	cp constraints/wcb_partition_func.sdc constraints/wcb_partition_shift.sdc constraints/wcb_margins.sdc \
-	  $(HANDOFF_DIR)/wcb_partition/
-	cp $(BUILD)/wcb_top/eco/eco.gds $(HANDOFF_DIR)/wcb_top/wcb_top.gds
-	cp $(BUILD)/wcb_top/eco/eco.v $(HANDOFF_DIR)/wcb_top/wcb_top.v
-	cp $(BUILD)/wcb_top/eco/*.spef $(HANDOFF_DIR)/wcb_top/
-	cp constraints/wcb_top_func.sdc constraints/wcb_top_shift.sdc constraints/wcb_top_crossings.sdc \
-	  constraints/wcb_margins.sdc $(HANDOFF_DIR)/wcb_top/
-	ls -l $(HANDOFF_DIR)/*
+# The updated kit: each level's ECO on its frozen database, which the ECO stage compares
+# with the committed checksums, then the sign-off configurations of the updated kit
+signoff-partition-kit: signoff-top kit-update
+	$(MAKE) --no-print-directory kit-eco-partition kit-abstract-partition
+	signoff run signoff/wcb_partition_kit.toml --out $(SIGNOFF_DIR)/wcb_partition_kit
+
+signoff-top-kit: signoff-partition-kit
+	$(MAKE) --no-print-directory kit-eco-top
+	signoff run signoff/wcb_top_kit.toml --out $(SIGNOFF_DIR)/wcb_top_kit
+
+KIT_P = $(P)/kit_eco/kit_eco
+KIT_T = $(T)/kit_eco/kit_eco
+signoff-checks-kit: signoff-top-kit
+	python3 scripts/check_banned.py $(KIT_P).v $(KIT_P).def $(KIT_T).v $(KIT_T).def
+	$(MAKE) --no-print-directory scan-partition scan-top xcheck-netlist CHECKS_DIR=$(CHECKS_DIR)/kit \
+	  SCAN_PART_NETLIST=$(KIT_P).v SCAN_TOP_NETLIST=$(KIT_T).v CHECK_KIT=$(abspath $(KIT_UPDATE_DIR))
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(T)/flat_kit PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR)) \
+	  FLAT_TOP_NETLIST=$(KIT_T).v FLAT_TOP_SPEF=$(KIT_T).spef FLAT_PART_NETLIST=$(KIT_P).v FLAT_PART_SPEF=$(KIT_P).spef
+	$(MAKE) --no-print-directory targets CHECKS_DIR=$(CHECKS_DIR)/kit TARGETS_ARGS="\
+	  --partition-report $(SIGNOFF_DIR)/wcb_partition_kit/report.json --top-report $(SIGNOFF_DIR)/wcb_top_kit/report.json \
+	  --partition-netlist $(KIT_P).v --top-netlist $(KIT_T).v --top-def $(KIT_T).def \
+	  --partition-lef $(P)/kit_abstract/wcb_partition.lef"
+
+# Views for chip integration, one folder for each kit. The kit's extraction rules have a
+# single RC corner, so each level's three SPEF files are one extraction under three names.
+HANDOFF_INSTALLED = $(HANDOFF_DIR)/kit-installed
+HANDOFF_MODES = func shift
+
+# $(call handoff_level,FOLDER,DESIGN,GDS,NETLIST,SPEF,LEF,LIB_STEM,SDC_DIR)
+define handoff_level
+mkdir -p $(1)/$(2)
+cp $(3) $(1)/$(2)/$(2).gds
+cp $(4) $(1)/$(2)/$(2).v
+cp $(6) $(1)/$(2)/$(2).lef
+$(foreach c,$(PART_CORNERS),cp $(7)_$(c).lib $(1)/$(2)/$(2)_$(c).lib && cp $(5) $(1)/$(2)/$(2)_$(c).spef && ) true
+$(foreach m,$(HANDOFF_MODES),cp $(8)/$(2)_$(m).sdc $(1)/$(2)/$(2)_$(m).sdc && ) true
+endef
+
+HANDOFF_INSTALLED_VIEWS = final-partition abstract-partition eco-top abstract-top \
+  $(foreach m,$(HANDOFF_MODES),$(P)/handoff/wcb_partition_$(m).sdc $(T)/handoff/wcb_top_$(m).sdc)
+
+.PHONY: handoff-installed
+handoff: handoff-installed
+
+handoff-installed: $(HANDOFF_INSTALLED_VIEWS)
+	rm -rf $(HANDOFF_INSTALLED)
+	$(call handoff_level,$(HANDOFF_INSTALLED),wcb_partition,$(P)/final/final.gds,$(P)/final/final.v,$(P)/final/final.spef,$(P)/abstract/wcb_partition.lef,$(P)/abstract/wcb_partition,$(P)/handoff)
+	$(call handoff_level,$(HANDOFF_INSTALLED),wcb_top,$(T)/eco/eco.gds,$(T)/eco/eco.v,$(T)/eco/eco.spef,$(T)/abstract/wcb_top.lef,$(T)/abstract/wcb_top,$(T)/handoff)
+	python3 scripts/manifest.py $(HANDOFF_INSTALLED) --kit "installed ASAP7 kit"
