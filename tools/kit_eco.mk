@@ -11,7 +11,7 @@ KIT_UPDATE_FILES = $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.ru
 PART_FROZEN = final
 TOP_FROZEN = eco
 
-.PHONY: kit-eco-partition kit-abstract-partition kit-eco-top
+.PHONY: kit-eco-partition kit-abstract-partition kit-eco-top kit-abstract-top
 kit-eco-partition: $(P)/kit_eco/kit_eco.odb $(P)/kit_eco/kit_eco.gds
 kit-abstract-partition: $(P)/kit_abstract/wcb_partition.lef $(foreach c,$(PART_CORNERS),$(P)/kit_abstract/wcb_partition_$(c).lib)
 kit-eco-top: $(T)/kit_eco/kit_eco.odb $(T)/kit_eco/kit_eco.gds
@@ -19,7 +19,9 @@ kit-eco-top: $(T)/kit_eco/kit_eco.odb $(T)/kit_eco/kit_eco.gds
 # The kit's folder is set for these targets alone (private), so that a stage of the
 # installed kit that they depend on is never built on the updated one.
 KIT_ECO_TARGETS = $(P)/kit_eco/kit_eco.odb $(P)/kit_abstract/wcb_partition.lef \
-  $(foreach c,$(PART_CORNERS),$(P)/kit_abstract/wcb_partition_$(c).lib) $(T)/kit_eco/kit_eco.odb
+  $(foreach c,$(PART_CORNERS),$(P)/kit_abstract/wcb_partition_$(c).lib) $(T)/kit_eco/kit_eco.odb \
+  $(T)/kit_abstract/wcb_top.lef $(foreach c,$(PART_CORNERS),$(T)/kit_abstract/wcb_top_$(c).lib) \
+  $(foreach m,func shift,$(P)/kit_handoff/wcb_partition_$(m).sdc $(T)/kit_handoff/wcb_top_$(m).sdc)
 $(KIT_ECO_TARGETS): private export PLATFORM_DIR = $(abspath $(KIT_UPDATE_DIR))
 
 # partition
@@ -45,3 +47,17 @@ $(T)/kit_eco/inputs.md5: $(KIT_TOP_VIEWS) $(KIT_UPDATE_DIR)/setRC.tcl signoff/fr
 $(T)/kit_eco/kit_eco.odb: private export KIT_ECO_SOURCE = $(TOP_FROZEN)
 $(T)/kit_eco/kit_eco.odb: $(T)/kit_eco/inputs.md5
 	$(call pnr_stage,wcb_top,kit_eco,$(TOP_NETLIST),$(TOP_SDC))
+
+# The top's own views on the updated kit, and plain constraints of both levels
+kit-abstract-top: $(T)/kit_abstract/wcb_top.lef $(foreach c,$(PART_CORNERS),$(T)/kit_abstract/wcb_top_$(c).lib)
+$(T)/kit_abstract/inputs.md5: $(T)/kit_eco/kit_eco.odb pnr-force
+	$(call pnr_inputs,$< $(T)/kit_eco/kit_eco.spef $(KIT_TOP_VIEWS) $(P)/kit_abstract/wcb_partition_TT.lib $(KIT_UPDATE_FILES) $(TOP_SDC) $(TOP_SETUP) flow/lib/kit_abstract.tcl)
+$(T)/kit_abstract/wcb_top.lef: $(T)/kit_abstract/inputs.md5
+	$(call pnr_stage,wcb_top,kit_abstract,$(TOP_NETLIST),$(TOP_SDC),SS)
+$(T)/kit_abstract/wcb_top_%.lib: $(T)/kit_abstract/inputs.md5 $(T)/kit_abstract/wcb_top.lef
+	$(call pnr_stage,wcb_top,kit_abstract,$(TOP_NETLIST),$(TOP_SDC),$*)
+
+$(P)/kit_handoff/wcb_partition_%.sdc: $(P)/kit_eco/kit_eco.odb constraints/wcb_partition_%.sdc flow/lib/write_sdc.tcl
+	$(call plain_sdc,wcb_partition,kit_eco,$*,constraints/wcb_partition_$*.sdc)
+$(T)/kit_handoff/wcb_top_%.sdc: $(T)/kit_eco/kit_eco.odb constraints/wcb_top_%.sdc flow/lib/write_sdc.tcl
+	$(call plain_sdc,wcb_top,kit_eco,$*,constraints/wcb_top_$*.sdc)
