@@ -63,11 +63,21 @@ endef
 HANDOFF_INSTALLED_VIEWS = final-partition abstract-partition eco-top abstract-top \
   $(foreach m,$(HANDOFF_MODES),$(P)/handoff/wcb_partition_$(m).sdc $(T)/handoff/wcb_top_$(m).sdc)
 
-.PHONY: handoff-installed
-handoff: handoff-installed
+HANDOFF_UPDATE = $(HANDOFF_DIR)/kit-update
+HANDOFF_UPDATE_VIEWS = kit-eco-partition kit-abstract-partition kit-eco-top kit-abstract-top \
+  $(foreach m,$(HANDOFF_MODES),$(P)/kit_handoff/wcb_partition_$(m).sdc $(T)/kit_handoff/wcb_top_$(m).sdc)
+
+.PHONY: handoff-installed handoff-update
+handoff: handoff-installed handoff-update
 
 handoff-installed: $(HANDOFF_INSTALLED_VIEWS)
 	rm -rf $(HANDOFF_INSTALLED)
 	$(call handoff_level,$(HANDOFF_INSTALLED),wcb_partition,$(P)/final/final.gds,$(P)/final/final.v,$(P)/final/final.spef,$(P)/abstract/wcb_partition.lef,$(P)/abstract/wcb_partition,$(P)/handoff)
 	$(call handoff_level,$(HANDOFF_INSTALLED),wcb_top,$(T)/eco/eco.gds,$(T)/eco/eco.v,$(T)/eco/eco.spef,$(T)/abstract/wcb_top.lef,$(T)/abstract/wcb_top,$(T)/handoff)
 	python3 scripts/manifest.py $(HANDOFF_INSTALLED) --kit "installed ASAP7 kit"
+
+handoff-update: $(HANDOFF_UPDATE_VIEWS)
+	rm -rf $(HANDOFF_UPDATE)
+	$(call handoff_level,$(HANDOFF_UPDATE),wcb_partition,$(P)/kit_eco/kit_eco.gds,$(P)/kit_eco/kit_eco.v,$(P)/kit_eco/kit_eco.spef,$(P)/kit_abstract/wcb_partition.lef,$(P)/kit_abstract/wcb_partition,$(P)/kit_handoff)
+	$(call handoff_level,$(HANDOFF_UPDATE),wcb_top,$(T)/kit_eco/kit_eco.gds,$(T)/kit_eco/kit_eco.v,$(T)/kit_eco/kit_eco.spef,$(T)/kit_abstract/wcb_top.lef,$(T)/kit_abstract/wcb_top,$(T)/kit_handoff)
+	python3 scripts/manifest.py $(HANDOFF_UPDATE) --kit "updated ASAP7 kit (XOR2xp5, XNOR2xp5 and MAJIxp5 banned, M2 to M4 capacitance times 1.1)"

@@ -18,6 +18,16 @@ foreach file [glob [file dirname [lindex $sdc_files 0]]/*.sdc] {
 }
 set sdc_files [lmap file $sdc_files { file join $sdc_dir [file tail $file] }]
 
+# A top is timed by its partitions' views on the updated kit.
+proc macro_lef {master} {
+  if {$master in $::block_masters} { return $::build_root/$master/kit_abstract/$master.lef }
+  return [kit_macro_lef $master]
+}
+proc macro_liberty {master corner} {
+  if {$master in $::block_masters} { return $::build_root/$master/kit_abstract/${master}_$corner.lib }
+  return [kit_macro_liberty $master $corner]
+}
+
 lappend clocked_stages kit_eco
 open_stage kit_eco
 read_spef $design_dir/kit_eco/kit_eco.spef

@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set source_stage $::env(ABSTRACT_SOURCE)
 set mode $::env(FLOW_MODE)
-set dir [stage_dir handoff]
+set dir [stage_dir [expr {$source_stage eq "kit_eco" ? "kit_handoff" : "handoff"}]]
 
 set ::clock_tree_built 1
 open_stage $source_stage
