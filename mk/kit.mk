@@ -4,7 +4,10 @@ KIT_UPDATE_DIR = $(BUILD)/kit_update
 
 .PHONY: kit-update test-kit
 
-kit-update: $(KIT_UPDATE_DIR)/setRC.tcl
+kit-update: $(KIT_UPDATE_DIR)/setRC.tcl $(BUILD)/kit_legacy/banned_cells.lef
+
+$(BUILD)/kit_legacy/banned_cells.lef: scripts/banned_lef.py
+	python3 scripts/banned_lef.py $@
 
 $(KIT_UPDATE_DIR)/setRC.tcl: scripts/derive_kit.py
 	python3 scripts/derive_kit.py $(KIT_UPDATE_DIR)

@@ -20,7 +20,7 @@ signoff-top: signoff-partition eco-top
 	signoff run signoff/wcb_top.toml --out $(SIGNOFF_DIR)/wcb_top
 
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory scan-partition scan-top xcheck write-latency flat-timing targets what-if
+	$(MAKE) --no-print-directory scan-partition scan-top xcheck write-latency flat-timing targets what-if equiv-top
 
 # The updated kit: each level's ECO on its frozen database, which the ECO stage compares
 # with the committed checksums, then the sign-off configurations of the updated kit
@@ -36,6 +36,8 @@ KIT_P = $(P)/kit_eco/kit_eco
 KIT_T = $(T)/kit_eco/kit_eco
 signoff-checks-kit: signoff-top-kit
 	python3 scripts/check_banned.py $(KIT_P).v $(KIT_P).def $(KIT_T).v $(KIT_T).def
+	$(MAKE) --no-print-directory equiv-partition NETLIST=$(KIT_P).v
+	$(MAKE) --no-print-directory equiv-top TOP_EQUIV_NETLIST=$(KIT_T).v
 	$(MAKE) --no-print-directory scan-partition scan-top xcheck-netlist CHECKS_DIR=$(CHECKS_DIR)/kit \
 	  SCAN_PART_NETLIST=$(KIT_P).v SCAN_TOP_NETLIST=$(KIT_T).v CHECK_KIT=$(abspath $(KIT_UPDATE_DIR))
 	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(T)/flat_kit PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR)) \

@@ -1,10 +1,13 @@
 # Updated kit: Liberty and cell LEF without XOR2xp5, XNOR2xp5 and MAJIxp5, and extraction
 # rules with M2 to M4 capacitance times 1.1, all derived into the build by make kit-update.
-# The fakeram views and the technology LEF are the installed ones.
+# The fakeram views and the technology LEF are the installed ones. The abstracts of the
+# banned cells come last, only so that the frozen databases, which hold them, can be read;
+# the Liberty has none of them, so a banned cell left in a layout has no timing and fails.
 
 [platform]
 lef = ["build/kit_update/lef/asap7_tech_1x_201209.lef", "build/kit_update/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-       "build/kit_update/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit_update/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+       "build/kit_update/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit_update/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+       "build/kit_legacy/banned_cells.lef"]
 
 [[corner]]
 name = "SS"
