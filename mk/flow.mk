@@ -25,6 +25,20 @@ $(FIGURES)/wcb_top_placed.png: $(PNR_BUILD)/wcb_top/place/place.odb scripts/pict
 	  openroad -no_splash -exit scripts/picture.tcl > $(PNR_BUILD)/wcb_top/place/picture.log 2>&1
 	magick $(PNR_BUILD)/wcb_top/place/picture.png -resize 640x -colors 32 PNG8:$@
 
+# Routed pictures: the partition's final stage and the top's ECO stage, wires above M2 shown
+.PHONY: picture-routed
+picture-routed: $(FIGURES)/wcb_partition_routed.png $(FIGURES)/wcb_top_routed.png
+$(FIGURES)/wcb_partition_routed.png: $(PNR_BUILD)/wcb_partition/final/final.odb scripts/picture.tcl
+	@mkdir -p $(@D)
+	$(PICTURE_ENV) PICTURE_DEF=$(PNR_BUILD)/wcb_partition/final/final.def PICTURE_PNG=$(CURDIR)/$@ \
+	  openroad -no_splash -exit scripts/picture.tcl > $(PNR_BUILD)/wcb_partition/final/picture.log 2>&1
+$(FIGURES)/wcb_top_routed.png: $(PNR_BUILD)/wcb_top/eco/eco.odb scripts/picture.tcl
+	@mkdir -p $(@D)
+	$(PICTURE_ENV) PICTURE_DEF=$(PNR_BUILD)/wcb_top/eco/eco.def PICTURE_PNG=$(abspath $(PNR_BUILD))/wcb_top/eco/picture.png \
+	  PICTURE_LEFS=$(abspath $(PNR_BUILD))/wcb_partition/abstract/wcb_partition.lef PICTURE_PIXELS=2560 \
+	  openroad -no_splash -exit scripts/picture.tcl > $(PNR_BUILD)/wcb_top/eco/picture.log 2>&1
+	magick $(PNR_BUILD)/wcb_top/eco/picture.png -resize 640x -colors 32 PNG8:$@
+
 .PHONY: spine-tracks
 spine-tracks: $(PNR_BUILD)/wcb_top/place/place.odb
 	python3 scripts/spine_tracks.py $(PNR_BUILD)/wcb_top/place/place.def \
