@@ -4,7 +4,8 @@ Mahanadi-WCB design review
 
 Before design work, reviewers with no part in the plan worked concrete cases
 through it and reported the faults they could show. A second review, after the
-plan was fixed, raised five more cases (R2-1 to R2-5). The table keeps each
+plan was fixed, raised five more cases (R2-1 to R2-5), and the verification
+of the first full sign-off five more again (R3-1 to R3-5). The table keeps each
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Edge numbers follow the pipeline tables of the
 specification.
@@ -112,7 +113,7 @@ specification.
      - first synthesis (runs/), first global route of the top
    * - DR-12
      - The credit loop is 7 cycles, not 6. A depth of 6 caps streaming at
-       about 110 bytes a cycle.
+       6/7 of 128, about 110 bytes a cycle.
      - medium
      - ``COMBINE_DEPTH`` is at least 8, one credit spare, and no register
        joins the loop without raising it.
@@ -178,3 +179,52 @@ specification.
        reset returns 0 with done set, writes are ignored, and the node never
        waits on the core (interface specification, section Resets).
      - ring_counters, resets
+   * - R3-1
+     - Twelve partial rows that one warp leaves in a bank are written 93
+       cycles after the warp is taken, against a stated drain within 64 cycles
+       of the last store. A bank whose 15 entries are all partial when reads
+       release its port takes 90 edges after its last merge, each read adds
+       one, and reads at every edge stop the drains.
+     - medium
+     - The drain time is stated as M + 6 x ``COMBINE_DEPTH`` + 1 + R, 91 edges
+       after the last merge plus one per read, and from the edge at which
+       ``st_idle`` rises at the top (interface specification, section Drain
+       time). The error counts are complete two edges later.
+     - partial_rmw (every entry of bank 3 partial under reads)
+   * - R3-2
+     - The write-latency bound left N_lower open. Once reads have held a bank,
+       a stream of full rows keeps taking its lower entries as they free, and
+       a row in entry 5 waits behind 45 writes.
+     - low
+     - N_lower is at most L + N_later, L being the lower entries allocated at
+       the merge (at most 14) and N_later the later rounds to the bank. The
+       check counts N_rmw and N_lower apart and holds each to its bound.
+     - write-latency check
+   * - R3-3
+     - The figure of DR-12 was questioned.
+     - none
+     - None needed. A build with ``COMBINE_DEPTH`` 6 streams 110.0 bytes a
+       cycle in the workload run, 6/7 of 128 as DR-12 states, so the credit
+       loop is 7 cycles. DR-12 now gives the fraction.
+     - workload (``store_bytes_per_cycle``)
+   * - R3-4
+     - Sign-off builds the testbench without Verilator's ``--assert``, which
+       was taken to leave the RTL's assertions out of its runs.
+     - none
+     - None needed. Verilator 5.046 runs immediate and concurrent assertions
+       without the option. A copy with six checks broken, built as sign-off
+       builds it, fails all six in the workload run.
+     - every sign-off testbench run
+   * - R3-5
+     - The mutant '!req_write' stuck at 1 in the core side of the ring
+       handshake survives the testbench. The core then keeps a register value
+       instead of 0 after a write.
+     - none
+     - None possible at the ports. The node returns that value only for a
+       read whose own request the core has answered, and a write's answer is
+       never sent. A proof over the ring node and its core side shows this
+       whenever the core clock has an edge in every ring cycle. Only a core
+       clock stopped for several ring cycles across a ring reset lets a read
+       take an earlier answer.
+     - a proof over the ring node and its core side, run once outside the
+       flow and not kept; the mutant stays a survivor

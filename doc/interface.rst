@@ -210,13 +210,27 @@ N_reads      read-port reads of the bank at the counted edges
 N_rmw        the write of another entry's read-modify-write at the counted
              edges, 0 or 1, because no read-modify-write starts while a full
              entry waits
-N_lower      writes of lower-numbered full entries at the counted edges. It
-             has no fixed bound, because an entry that becomes full after
-             this one still goes first when reads have held both
+N_lower      writes of lower-numbered full entries at the counted edges, at
+             most L + N_later. L is the number of lower-numbered entries of
+             the bank that are allocated at edge M, at most COMBINE_DEPTH - 1
+             = 14. N_later is the number of rounds to the bank that the picker
+             issues from edge I + 1 to edge W - 6
 ===========  ===================================================================
 
 A round written by a read-modify-write waits behind reads alone, so its N_rmw
 and N_lower are 0.
+
+N_lower depends on the traffic behind the round, because an entry that becomes
+full after this one still goes first if it has a lower number. Each lower
+entry is written at most once with what it holds at M, and every further write
+of a lower entry needs a later round to fill it, which gives the bound L +
+N_later. When the picker sends no later round to the bank before the write,
+N_lower is at most 14. A stream of later full rows, on the other hand, takes
+the lower entries again as their writes free them, so once reads have left
+several full entries waiting, the highest of them waits for as long as the
+stream lasts. For example, when reads hold a bank while six unit-stride warps
+fill its entries 0 to 5 and then stop, a stream of 40 more warps makes the row
+in entry 5 wait for 45 writes (L = 5, N_later = 40).
 
 Some examples, with no reads:
 
@@ -229,7 +243,7 @@ Some examples, with no reads:
   that a round fills at edge s is written at s + 5 (D_rmw = 3).
 
 There is no latency bound for rounds that leave a partial entry, because a
-partial entry is written when it drains.
+partial entry is written when it drains (see Drain time).
 
 
 Read port
@@ -363,6 +377,36 @@ later drain writes them. The entry frees at the write edge only when no such
 byte is left. A read returns exactly the rounds merged into the entry before
 the read's SRAM read, whether the entry drains before or after it.
 
+Drain time
+----------
+
+A read-modify-write holds the bank's port for six edges. It loads its address
+at edge s, reads the SRAM at s + 1 and writes at s + 5 at the earliest, and
+the next one can load its address at s + 6. A read-port read takes the port
+first, and each read that the partition takes delays the drains of its bank
+by at most one edge. A bank that is read at every edge therefore never drains.
+
+Let M be the last edge at which a round merges into bank b. Every partial
+entry of the bank has been written by edge::
+
+    M + 6 * COMBINE_DEPTH + 1 + R  =  M + 91 + R
+
+where R is the number of reads of bank b that the partition takes after edge
+M. This holds for every drain threshold. The worst case is a bank whose 15
+entries are all partial at M, because reads have held its port until then.
+If one of them was captured for its write at M and a round merged into it at
+the same edge, it needs a second read-modify-write, which gives the extra
+edge. Fifteen partial entries that are all due at M are written by M + 90.
+
+At the top, ``st_idle`` rises no earlier than edge M, and a read taken at edge
+a reaches the partition at edge a + 2. So if no store has been taken since
+``st_idle`` rose at edge E, every partial entry of bank b has been written by
+edge E + 91 + R, with R counting the reads of bank b taken from edge E - 1 on.
+For example, twelve partial rows that one warp leaves in a bank, merged at
+edges M - 11 to M, are written at edges M + 11, M + 17 and so on to M + 77
+when no reads come. The first row's idle time runs out at M + 5, and from then
+on the port sets the pace, one row every six edges.
+
 
 Ring
 ====
@@ -451,8 +495,9 @@ report in one cycle it takes the lowest-numbered bank. Nothing clears the
 counts or LAST_ERROR but a core reset.
 
 An event of a read-port read is in the counts before its response is on
-``rd_rsp_*``. Once no store and no read has been taken for 64 cycles, every
-partial entry has drained and every event is in the counts.
+``rd_rsp_*``. The event of a read-modify-write is in the counts two edges
+after its write, so every event of a drain is counted two edges after the
+drain time given in section Drain time.
 
 Error injection
 ---------------

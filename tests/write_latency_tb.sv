@@ -58,15 +58,26 @@ module write_latency_tb;
   always #(CLK_NS / 2) clk = ~clk;
   always #(RING_NS / 2) ring_clk = ~ring_clk;
 
-  // SRAM port of every bank
+  // SRAM port and combining entries of every bank
+  localparam int DEPTH = wcb_pkg::COMBINE_DEPTH;
+
   logic [BANKS-1:0]   sram_enable;
   logic [BANKS-1:0]   sram_write;
   logic [BANKS*8-1:0] sram_row;
+  logic [BANKS-1:0]   rmw_writing;
+  logic [DEPTH-1:0]   entry_allocated [BANKS];
+  logic [7:0]         entry_row [BANKS][DEPTH];
 
+  // A write in rmw_phase 4 (RMW_WRITE) is the read-modify-write's own
 `define BANK_PORT(b, p, lb) \
   assign sram_enable[b] = dut.u_part``p.u_bank``lb.u_data.enable; \
   assign sram_write[b] = dut.u_part``p.u_bank``lb.u_data.write; \
-  assign sram_row[8*b +: 8] = dut.u_part``p.u_bank``lb.u_data.row;
+  assign sram_row[8*b +: 8] = dut.u_part``p.u_bank``lb.u_data.row; \
+  assign rmw_writing[b] = dut.u_part``p.u_bank``lb.u_port.rmw_phase == 3'd4; \
+  assign entry_allocated[b] = dut.u_part``p.u_bank``lb.u_buffer.allocated; \
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry_``b \
+    assign entry_row[b][e] = dut.u_part``p.u_bank``lb.u_buffer.entry_row[e]; \
+  end
 
   `BANK_PORT(0, 0, 0)
   `BANK_PORT(1, 0, 1)
@@ -92,6 +103,7 @@ module write_latency_tb;
   int edge_count = 0;
   int errors = 0;
   byte port_op [BANKS][MAX_EDGES];
+  bit  port_rmw_write [BANKS][MAX_EDGES];
   bit [7:0] port_row [BANKS][MAX_EDGES];
   bit  read_port_edge [BANKS][MAX_EDGES];
   bit  no_credit [BANKS][MAX_EDGES];
@@ -107,11 +119,14 @@ module write_latency_tb;
     bit  full;
     int  accepted;
     int  issued;
+    int  entry;
+    int  lower;
   } round_t;
 
   round_t rounds [MAX_ROUNDS];
   int     round_count = 0;
   int     waiting [BANKS][$];
+  int     merging [BANKS][$];
   int     warp_accepted [$];
   int     warp_last_issue [$];
   int     warp_rounds_left [$];
@@ -153,7 +168,7 @@ module write_latency_tb;
           end
           rank++;
           rounds[round_count] = '{warp: warp, bank: b, row: row, rank: rank, full: bytes == 8'hFF,
-                                  accepted: accepted, issued: -1};
+                                  accepted: accepted, issued: -1, entry: -1, lower: 0};
           waiting[b].push_back(round_count);
           round_count++;
           total++;
@@ -170,6 +185,22 @@ module write_latency_tb;
     now = edge_count;
     if (now + 9 < MAX_EDGES) begin
 
+      // Entry of each round that merged at edge now, and the lower entries allocated then
+      for (int b = 0; b < BANKS; b++) begin
+        while (merging[b].size() != 0 && rounds[merging[b][0]].issued + 3 == now) begin
+          int index;
+          index = merging[b].pop_front();
+          for (int e = 0; e < DEPTH; e++) begin
+            if (entry_allocated[b][e] && entry_row[b][e] == 8'(rounds[index].row)) begin
+              rounds[index].entry = e;
+              rounds[index].lower = $countones(entry_allocated[b] & ((DEPTH'(1) << e) - DEPTH'(1)));
+            end
+          end
+          if (rounds[index].entry < 0)
+            fail($sformatf("bank %0d row %0d has no entry after its merge", b, rounds[index].row));
+        end
+      end
+
       // Round register, loaded at edge now
       if (dut.rnd_valid) begin
         for (int b = 0; b < BANKS; b++) begin
@@ -180,6 +211,7 @@ module write_latency_tb;
               int index;
               index = waiting[b].pop_front();
               rounds[index].issued = now;
+              merging[b].push_back(index);
               issuing_warp[b][now] = rounds[index].warp;
               if (dut.rnd_row[8*b +: 8] != 8'(rounds[index].row))
                 fail($sformatf("bank %0d round for row %0d, expected row %0d", b, dut.rnd_row[8*b +: 8], rounds[index].row));
@@ -193,6 +225,7 @@ module write_latency_tb;
       // SRAM port at edge now + 1 and the credit seen by the picker there
       for (int b = 0; b < BANKS; b++) begin
         port_row[b][now + 1] = sram_row[8*b +: 8];
+        port_rmw_write[b][now + 1] = sram_write[b] && rmw_writing[b];
         if (!sram_enable[b])
           port_op[b][now + 1] = OP_IDLE;
         else if (sram_write[b])
@@ -303,12 +336,13 @@ module write_latency_tb;
 
   bit reads_on = 0;
   int read_percent = 0;
+  logic [BANKS-1:0] read_banks = '1;
 
   always @(posedge clk) begin
     #0.1;
     if (reads_on) begin
       for (int b = 0; b < BANKS; b++) begin
-        rd_req_valid[b] <= $urandom_range(99) < read_percent;
+        rd_req_valid[b] <= read_banks[b] && $urandom_range(99) < read_percent;
         rd_req_row[8*b +: 8] <= 8'($urandom_range(7));
       end
     end else begin
@@ -356,6 +390,22 @@ module write_latency_tb;
     end
     idle(80);
 
+    // Reads hold bank 0 while six full rows wait in its entries 0 to 5. A stream of full
+    // rows to new rows then keeps taking the lower entries as they free, so the row in
+    // entry 5 waits for as long as the stream lasts.
+    read_banks = 16'h0001;
+    read_percent = 100;
+    reads_on = 1;
+    idle(2);
+    for (int i = 0; i < 6; i++)
+      unit_stride(160 + i);
+    idle(4);
+    reads_on = 0;
+    for (int i = 0; i < 40; i++)
+      unit_stride(176 + i);
+    idle(80);
+    read_banks = '1;
+
     // Reads on the same banks
     read_percent = 30;
     reads_on = 1;
@@ -398,11 +448,17 @@ module write_latency_tb;
     int worst;
     int worst_round;
     string worst_terms;
+    int lower_most;
+    int lower_over_entries;
+    int lower_from_later;
 
     checked = 0;
     idle_rounds = 0;
     worst = -1;
     worst_round = -1;
+    lower_most = 0;
+    lower_over_entries = 0;
+    lower_from_later = 0;
     for (int b = 0; b < BANKS; b++)
       if (waiting[b].size() != 0)
         fail($sformatf("bank %0d: %0d rounds never issued", b, waiting[b].size()));
@@ -418,6 +474,9 @@ module write_latency_tb;
       int rmw;
       int reads;
       int writes;
+      int rmw_writes;
+      int lower_writes;
+      int later;
       int bound;
       string terms;
       r = rounds[index];
@@ -455,9 +514,31 @@ module write_latency_tb;
           rmw = e + 2 - merge;
       reads = count_ops(r.bank, merge + 2 + capture + rmw, written - 1, OP_READ);
       writes = count_ops(r.bank, merge + 2 + capture + rmw, written - 1, OP_WRITE);
+      rmw_writes = 0;
+      for (int e = merge + 2 + capture + rmw; e < written; e++)
+        if (port_op[r.bank][e] == OP_WRITE && port_rmw_write[r.bank][e])
+          rmw_writes++;
+      lower_writes = writes - rmw_writes;
       bound = IDLE_LATENCY + (r.rank - 1) + earlier + credit_wait + capture + rmw + reads + writes;
-      terms = $sformatf("j-1 %0d, R_earlier %0d, W_credit %0d, D_capture %0d, D_rmw %0d, N_reads %0d, N_rmw+N_lower %0d",
-                        r.rank - 1, earlier, credit_wait, capture, rmw, reads, writes);
+      terms = $sformatf("j-1 %0d, R_earlier %0d, W_credit %0d, D_capture %0d, D_rmw %0d, N_reads %0d, N_rmw %0d, N_lower %0d",
+                        r.rank - 1, earlier, credit_wait, capture, rmw, reads, rmw_writes, lower_writes);
+
+      // N_lower: one write for each lower entry allocated at the merge, one more for each later round
+      later = 0;
+      for (int e = r.issued + 1; e <= written - 6; e++)
+        if (issuing_warp[r.bank][e] >= 0)
+          later++;
+      if (rmw_writes > 1)
+        fail($sformatf("bank %0d row %0d: %0d read-modify-write writes ahead of it", r.bank, r.row, rmw_writes));
+      if (lower_writes > r.lower + later)
+        fail($sformatf("bank %0d row %0d in entry %0d: N_lower %0d above L %0d + N_later %0d", r.bank, r.row,
+                       r.entry, lower_writes, r.lower, later));
+      if (lower_writes > lower_most)
+        lower_most = lower_writes;
+      if (lower_writes > DEPTH - 1)
+        lower_over_entries++;
+      if (lower_writes > r.lower)
+        lower_from_later++;
 
       if (written != r.issued + 5 + capture + rmw + reads + writes)
         fail($sformatf("bank %0d row %0d: I %0d, W %0d, bank part %0d against %0s", r.bank, r.row,
@@ -489,6 +570,8 @@ module write_latency_tb;
     foreach (idle_histogram[latency])
       $display("LATENCY idle %5d  %7d", latency, idle_histogram[latency]);
     $display("LATENCY worst: %0d cycles (%0s)", worst, worst_terms);
+    $display("LATENCY N_lower: at most %0d, above %0d in %0d rounds, above L in %0d rounds", lower_most, DEPTH - 1,
+             lower_over_entries, lower_from_later);
     if (idle_rounds == 0)
       fail("no round went through an idle bank");
     if (checked == 0)
