@@ -4,8 +4,8 @@ Mahanadi-WCB design review
 
 Before design work, reviewers with no part in the plan worked concrete cases
 through it and reported the faults they could show. A second review, after the
-plan was fixed, raised five more cases (R2-1 to R2-5), and the verification
-of the first full sign-off five more again (R3-1 to R3-5). The table keeps each
+plan was fixed, raised five more cases (R2-1 to R2-5), and the first full sign-off
+twelve more (R3-1 to R3-5 from its verification, R3-6 to R3-12 from its layout). The table keeps each
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Edge numbers follow the pipeline tables of the
 specification.
@@ -228,3 +228,56 @@ specification.
        take an earlier answer.
      - a proof over the ring node and its core side, run once outside the
        flow and not kept; the mutant stays a survivor
+   * - R3-6
+     - The top's equivalence and register checks find each partition's
+       ``scan_in[0]`` driven by the top's scan segment in the layout and by
+       the port in the synthesized netlist.
+     - high
+     - Core chain k runs from its port through the partition's four chains,
+       as the RTL wires them, and then through the top's segment, so every
+       partition pin keeps its RTL net (runs/, "Closure of both levels on the
+       installed kit").
+     - sign-off equiv and rtl, make scan-top
+   * - R3-7
+     - The register check leaves counting registers of the error log, the
+       picker and the store port to random cycles rather than proving them.
+     - medium
+     - The registers keep their names and sign-off still leaves 89 of 43,019
+       points to random cycles; the project's own proof of the top's netlist
+       against the RTL decides all 11,999 compare points.
+     - make equiv-top, for the installed and the updated kit
+   * - R3-8
+     - Ten store-port flops see 61.2 ps of clock slew at TT against 60 ps.
+     - medium
+     - The top's tree aims at 50 ps of slew.
+     - sign-off clocks
+   * - R3-9
+     - The top closed its worst path, the round bus, only by 29 SLVT swaps at
+       24.6% SLVT, which leaves no room for the kit update.
+     - high
+     - Four spine trials (bus on M6 and M7, all buffers, a register copy for
+       each row of partitions) did not beat the first spine, and the copies
+       overflowed global routing. The kept run closes with 7 swaps, its worst
+       path a store port path, -0.3 ps at 10% more M2 to M4 capacitance, and
+       26.4% SLVT, short of the aim of well under 28%.
+     - make what-if, runs/ "Closure of both levels on the installed kit"
+   * - R3-10
+     - Hold closed at +3.9 ps at the top, +4.5 ps in the partition and
+       +2.2 ps flat, where a block loses 4 to 6 ps in flat timing.
+     - medium
+     - Both levels repair hold with 10 ps in hand, and the top's ECO stage
+       adds hold buffers with incremental routing.
+     - make flat-timing (+6.5 ps at FF), sign-off slack
+   * - R3-11
+     - The top's power and IR checks could not run, since the limits gave
+       power to SRAMs inside the partitions.
+     - medium
+     - The locked limits changed. Power passes. The IR drop peaks at the
+       partitions' centres, where sign-off joins each partition's power to
+       the grid at one node, and stays open as a tool item.
+     - sign-off power and ir, make ir-top
+   * - R3-12
+     - The layout targets were not checked on the sign-off reports.
+     - low
+     - ``make targets`` reads both levels' reports for each kit.
+     - make targets

@@ -103,3 +103,16 @@ write-latency: $(LATENCY_DIR)/Vwrite_latency_tb
 	-$(LATENCY_DIR)/Vwrite_latency_tb > $(LATENCY_DIR)/run.log 2>&1
 	@grep -E '^LATENCY' $(LATENCY_DIR)/run.log | head -80
 	@test "$$(grep -E '^LATENCY (PASS|FAIL)' $(LATENCY_DIR)/run.log | tail -1)" = "LATENCY PASS"
+
+# The top's own static IR drop with the partitions drawing no current, which stands in
+# for sign-off's ir check at the top while that stays open (signoff/pending). It fails
+# unless both rails report a drop, and above 1.5%.
+IR_TOP_DEF ?= $(PNR_BUILD)/wcb_top/eco/eco.def
+IR_TOP_LEF ?= $(PNR_BUILD)/wcb_partition/abstract/wcb_partition.lef
+.PHONY: ir-top
+ir-top:
+	@mkdir -p $(CHECKS_DIR)/ir-top
+	IR_DEF=$(IR_TOP_DEF) IR_BLOCK_LEF=$(IR_TOP_LEF) openroad -no_splash -threads $(THREADS) -exit scripts/ir_top.tcl \
+	  > $(CHECKS_DIR)/ir-top/ir.log 2>&1 || { tail -5 $(CHECKS_DIR)/ir-top/ir.log; exit 1; }
+	@awk '/^Net +:/ { net = $$3 } /^Percentage drop/ { print "ir-top: " net " " $$4 " %"; n++; if ($$4 > 1.5) bad++ } \
+	  END { if (n != 2) { print "ir-top: " n + 0 " of 2 rails reported"; exit 1 } if (bad) exit 1 }' $(CHECKS_DIR)/ir-top/ir.log

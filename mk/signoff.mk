@@ -20,7 +20,7 @@ signoff-top: signoff-partition eco-top
 	signoff run signoff/wcb_top.toml --out $(SIGNOFF_DIR)/wcb_top
 
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory scan-partition scan-top xcheck write-latency flat-timing targets what-if equiv-top
+	$(MAKE) --no-print-directory scan-partition scan-top xcheck write-latency flat-timing targets what-if equiv-top ir-top
 
 # The updated kit: each level's ECO on its frozen database, which the ECO stage compares
 # with the committed checksums, then the sign-off configurations of the updated kit
