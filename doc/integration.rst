@@ -1,0 +1,454 @@
+==============================
+Mahanadi-WCB integration notes
+==============================
+
+``wcb_top`` is a hard block of 625.37 by 312.66 um in ASAP7. It holds eight copies of
+the partition ``wcb_partition`` (146.34 by 73.17 um), ``u_part0`` to ``u_part3`` above a
+horizontal spine and ``u_part4`` to ``u_part7`` mirrored below it, and the top's own logic
+sits in the spine. The store port comes in on the west edge and the read port leaves on
+the east edge. The register ring, both clocks and both resets enter on the north edge over
+the centre channel, and the test ports are on the south edge under it. Signals use M2 to
+M7, and M8 and M9 carry the supply mesh, whose M9 straps are the block's supply pins.
+
+These notes give what the chip needs to place, power, time and bring up the block. What
+the block does at its ports is in the interface specification, and why it is built this
+way is in the specification.
+
+
+Ports
+=====
+
+Pins are spread evenly over the span of their edge and alternate between its two layers,
+so pins of one layer stand two slots apart. Each pin is 0.27 um deep, 0.024 um wide on M4
+and M5 and 0.032 um wide on M6 and M7. In the placement recorded in "Top placement on the
+real netlists and the spine's track use" the spine ran from y = 81.2 to 231.5 um, with the
+store pins at a pitch of 0.094 um and the read pins at 0.123 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 22 8 53
+
+   * - Edge
+     - Layers
+     - Span
+     - Pins
+     - Order
+   * - west
+     - M4, M6
+     - the spine
+     - 1,603
+     - lane 0 at the south to lane 31 at the north, each lane as active bit, address, then
+       data bytes each followed by its mask bit. ``st_valid``, ``st_ready`` and ``st_idle``
+       sit between lanes 15 and 16
+   * - east
+     - M4, M6
+     - the spine
+     - 1,217
+     - banks 15 to 8 from the south, ``rd_ready``, then banks 0 to 7, each bank as request
+       valid and row, response valid and flags, then response data
+   * - north
+     - M5, M7
+     - 24 um about the centre line
+     - 104
+     - from the west: ``ring_clk``, ``ring_rst_n``, ring input, ``clk``, ``rst_n``, ring
+       output
+   * - south
+     - M5, M7
+     - 12 um about the centre line
+     - 19
+     - from the west: ``scan_en``, ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``
+
+Banks 8 to 15 belong to the partitions below the spine, which is why they take the lower
+half of the east edge.
+
+The budgets below are the external delays of the block's constraints, in ps, as maximum
+over minimum. An input budget is the part of the period that the chip uses before the
+pin, and an output budget the part that the chip needs after it. The block keeps the rest.
+Shift budgets are 40% of the 10 ns shift period on either side, as a tester would drive and
+sample.
+
+==============  ===  =====  =====  ========  ================  ================
+Port            Dir  Bits   Edge   Clock     func              shift
+==============  ===  =====  =====  ========  ================  ================
+st_valid        in   1      west   clk       450 / 0           4000 / 0
+st_ready        out  1      west   clk       450 / 0           4000 / 0
+st_active       in   32     west   clk       450 / 0           4000 / 0
+st_data         in   1024   west   clk       450 / 0           4000 / 0
+st_mask         in   128    west   clk       450 / 0           4000 / 0
+st_addr         in   416    west   clk       450 / 0           4000 / 0
+st_idle         out  1      west   clk       450 / 0           4000 / 0
+rd_req_valid    in   16     east   clk       400 / 0           4000 / 0
+rd_req_row      in   128    east   clk       400 / 0           4000 / 0
+rd_ready        out  1      east   clk       500 / 0           4000 / 0
+rd_rsp_valid    out  16     east   clk       500 / 0           4000 / 0
+rd_rsp_data     out  1024   east   clk       500 / 0           4000 / 0
+rd_rsp_corr     out  16     east   clk       500 / 0           4000 / 0
+rd_rsp_uncorr   out  16     east   clk       500 / 0           4000 / 0
+clk             in   1      north  clk       the clock         the clock   
+rst_n           in   1      north  async     bound 1111        bound 10000
+ring_clk        in   1      north  ring_clk  the clock         the clock   
+ring_rst_n      in   1      north  async     bound 10000       bound 10000
+ring_in_valid   in   1      north  ring_clk  4000 / 0          4000 / 0
+ring_in_ready   out  1      north  ring_clk  4000 / 0          4000 / 0
+ring_in_data    in   48     north  ring_clk  4000 / 0          4000 / 0
+ring_out_valid  out  1      north  ring_clk  4000 / 0          4000 / 0
+ring_out_ready  in   1      north  ring_clk  4000 / 0          4000 / 0
+ring_out_data   out  48     north  ring_clk  4000 / 0          4000 / 0
+scan_en         in   1      south  none      held at 0         held at 1
+scan_in[7:0]    in   8      south  clk       222.2 / 0         4000 / 0
+scan_out[7:0]   out  8      south  clk       222.2 / 0         4000 / 0
+scan_in[8]      in   1      south  ring_clk  2000 / 0          4000 / 0
+scan_out[8]     out  1      south  ring_clk  2000 / 0          4000 / 0
+==============  ===  =====  =====  ========  ================  ================
+
+The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output.
+Budgets count from the clock edge as it arrives at the block's registers (the mean of the
+propagated tree), not from the edge at the clock pin. The chip's clock tree must therefore
+be balanced against the top's insertion delay, as the top balances its registers
+against the partitions'.
+
+The store and read ports are registered next to their edges, so their budgets are
+register to pin. The readies are the exception. Each is its ready register ANDed with the
+reset synchronizer's output, so ``rst_n`` reaches ``st_ready`` and ``rd_ready``, and
+``ring_rst_n`` reaches ``ring_in_ready``, without a register. The reset pins have no
+budget of their own. Instead, the path from each reset pin to its ready output, output
+budget included, is bounded to one period of its domain, so a ready falls before the
+neighbour's next edge even when the reset falls just after an edge. Release is
+synchronized inside, so removal and hold are not timed.
+
+
+Clocks and modes
+================
+
+==========  ================================  =========  ==========================================
+Clock       func                              shift      Drives
+==========  ================================  =========  ==========================================
+clk         1.111 ns (900 MHz)                10 ns      everything but the ring node, chains 0 to 7
+ring_clk    10 ns (100 MHz), asynchronous     10 ns      ring node and ring registers, chain 8
+==========  ================================  =========  ==========================================
+
+The block has two modes. In func ``scan_en`` is 0, and in shift it is 1 and both clocks
+run at 10 ns. Both modes take 30 ps of setup uncertainty and 10 ps of hold uncertainty,
+with on-chip derates of 0.95 and 1.05 on cells and nets. The SRAMs have a typical view
+only, so they take 0.90 and 1.10.
+
+``clk`` runs from its pin down the north centre channel to a root buffer at the spine
+centre, and the top's tree spreads from there along the spine to its registers and to the
+eight partition clock pins. Each partition builds a tree from the middle of its
+spine edge. ``ring_clk`` has a small separate tree around the ring node. The clock gates
+take ``scan_en`` as their test enable, so they pass the clock in shift.
+
+The two clocks are asynchronous. Configuration, the injection arm and the register
+handshake cross through two-flop synchronizers, and the fields that go with the handshake
+are held until it completes. The constraints bound each crossing to one core period and do
+not time its hold.
+
+
+Resets
+======
+
+Each reset is asserted asynchronously and released synchronously. It enters a two-flop
+synchronizer of its domain and then two plain flops, which drive the synchronous resets
+of the domain. Apart from the synchronizers, the registers take their reset synchronously
+or have none, because ASAP7's scan flops have no reset pin. Each domain's clock must
+therefore run while its reset is low. Either domain can be reset while the other runs.
+
+In the table, A1 is the first ``clk`` edge after ``rst_n`` falls, and E0 and R0 are the
+first ``clk`` and ``ring_clk`` edges at which the synchronizer samples its reset high. The
+full list is in the interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - ``rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - readies
+     - ``st_ready`` and ``rd_ready`` are 0 from the fall of ``rst_n``
+     - ``ring_in_ready`` is 0 from the fall of ``ring_rst_n``
+   * - outputs after the fall
+     - responses of earlier reads may still appear at A1 and A2, and are correct.
+       ``rd_rsp_valid`` is 0 from A3 and ``st_idle`` is 1 from A3
+     - ``ring_out_valid`` may offer a packet until the third ring edge after the fall,
+       and is 0 from that edge
+   * - cleared
+     - stores not yet written, reads in flight, combining entries (credits refilled),
+       CORR_COUNT, UNCORR_COUNT, LAST_ERROR, a running clear, armed injections
+     - packets in the node, and CONTROL and INJECT, which return to their reset values
+       and reach the core within 4 ring cycles and 4 core cycles
+   * - kept
+     - bank contents, CONTROL and INJECT
+     - bank contents, counts, LAST_ERROR, a running clear and armed injections
+   * - the other domain
+     - the ring keeps running. A read of a core register returns 0 with done set, and a
+       write to one is ignored, CLEAR starts included
+     - the core keeps running. A write to a core register carried by a dropped packet
+       may or may not have taken effect
+   * - ready again
+     - both readies rise at E4, so the first transfer is taken at E5
+     - ``ring_in_ready`` rises at R4
+
+Bank writes can still happen up to A4, each a whole row, so the order of stores taken
+before the fall is free. The first packet taken after either reset is performed normally,
+whatever the other domain is doing.
+
+
+Bringing the block up
+=====================
+
+SRAM contents are random at power-up, so a row that was never written reads as an error,
+and a partial store into it is marked uncorrectable. Software must run a clear once after
+power-up, before the first store:
+
+1. Start both clocks with ``rst_n`` and ``ring_rst_n`` low, then release both resets.
+2. Once ``ring_in_ready`` and ``st_ready`` are 1, write 1 to CLEAR bit 0 over the ring.
+   By the time the write packet leaves the node, the clear is busy and both readies are 0.
+3. Read CLEAR until done (bit 1) is 1. The readies are 1 again from then on.
+4. Send stores and reads.
+
+The clear waits until ``st_idle`` is 1 and then feeds 256 internal unit-stride warps of
+zeros through the store path, one per row from 0 to 255, so every row of every bank is
+written as data 0 with check byte 0. It takes about 270 core cycles, more when
+read-modify-writes are in flight. A start written while a clear is busy is ignored.
+
+Note that ``st_ready`` and ``rd_ready`` are already 1 between the end of reset and the
+start of the clear. The chip must hold back stores and reads in that gap, because stores
+taken then are overwritten with zeros and reads of rows never written report errors that
+go into the counts. A core reset sets done back to 0 but keeps the bank contents, so the
+clear is not needed again after it, unless the reset abandoned a running clear.
+
+For a block that is the next node on the ring (hop 0), the packets look like this:
+
+==================  ==================  =========================================
+Packet              Value (48 bits)     Fields
+==================  ==================  =========================================
+start a clear       0x8004_0000_0004    write 1, hop 0, address 0x01, data 0x1
+read CLEAR          0x0004_0000_0000    write 0, hop 0, address 0x01
+answer when done    0x4004_0000_0008    done 1, hop 0, address 0x01, data 0x2
+==================  ==================  =========================================
+
+
+Ring and registers
+==================
+
+The block is one node of the chip's register ring. It takes packets from the previous
+node on ``ring_in_*`` and offers them to the next on ``ring_out_*``, one 48-bit packet per
+ring cycle.
+
+=======  =========  =================================================
+Bits     Field      Meaning
+=======  =========  =================================================
+47       write      1 for a write, 0 for a read
+46       done       1 once some node has performed the packet
+45:42    hop        nodes still to pass before the target
+41:34    address    register address
+33:2     data       write data, or read data once done
+1:0      reserved   passed through unchanged
+=======  =========  =================================================
+
+The node performs a packet whose hop and done are both 0, sets done and sends it on with
+hop 0. It passes any other packet with its hop reduced by one. Passing packets and
+accesses to ring registers take one ring cycle when ``ring_out_ready`` is 1. An access to a
+core register holds the packet until the core side answers, at most 8 ring cycles, and the
+core side answers even while the core is in reset.
+
+=======  ============  ======  ======  ===================================================
+Address  Name          Domain  Access  Fields (reset value)
+=======  ============  ======  ======  ===================================================
+0x00     CONTROL       ring    rw      [0] corr_en (1), [8:4] drain_threshold (2)
+0x01     CLEAR         core    w / r   write: [0] start. read: [0] busy (0), [1] done (0)
+0x02     INJECT        ring    rw      [3:0] bank (0), [10:4] pos0 (0), [17:11] pos1 (0),
+                                       [18] double (0), [31] arm (write only, reads 0)
+0x04     CORR_COUNT    core    r       correctable events, saturating at 2^32-1 (0)
+0x05     UNCORR_COUNT  core    r       uncorrectable events, saturating at 2^32-1 (0)
+0x06     LAST_ERROR    core    r       [7:0] syndrome, [15:8] row, [19:16] bank,
+                                       [20] uncorrectable, [31] valid (all 0)
+=======  ============  ======  ======  ===================================================
+
+Other addresses read 0 and ignore writes, and the packet is still marked done. A value
+written to CONTROL or INJECT takes effect in the core within 4 ring cycles and 4 core
+cycles.
+
+A bank read whose syndrome is not 0 is an error event, whether the read came from the
+read port or from a read-modify-write. A correctable event adds one to CORR_COUNT and an
+uncorrectable one to UNCORR_COUNT, and up to 16 events in one cycle are all counted.
+LAST_ERROR takes every event, the lowest-numbered bank when several report in one cycle.
+Only a core reset clears the counts and LAST_ERROR. A count is captured at the core edge
+at which the request is seen, so it never reads torn. Error injection and its timing are
+in the interface specification, section Error injection.
+
+
+Scan
+====
+
+Scan is full, with eight core chains on ``clk`` and one ring chain on ``ring_clk``, so no
+chain crosses clocks. Core chain k runs from ``scan_in[k]`` into partition k's chain 0,
+through its four chains in series, and then through the top's segment k to
+``scan_out[k]``. The top's segment is stitched by location in layout, from partition k's
+last chain output to the south edge. Chain 8 runs from ``scan_in[8]`` through the
+ring-domain flops to ``scan_out[8]``. The reset synchronizers and the crossing
+synchronizers of the top stay plain flops on no chain.
+
+Each partition has four chains of nearly equal length. In the first scan shift run,
+recorded in "The project's own checks, first runs", each partition chain held 1,395 flops,
+and the ring chain, traced on the placed top, 189. A core chain is four partition chains
+plus its top segment, and a load takes as many 10 ns shift cycles as the longest chain
+holds flops.
+
+The scan flops are ASAP7's ``SDFH`` cells, and a chain passes its data on from ``QN``, so
+every flop inverts. Timing repair may also have placed the kit's ``CKINVDC`` inverters on
+a chain. Whether a chain delivers its pattern inverted at ``scan_out`` is therefore read
+from a trace of the delivered netlist, not from the flop count.
+
+To shift, hold ``scan_en`` at 1, run both clocks at 10 ns, drive ``scan_in[k]`` and sample
+``scan_out[k]`` within the shift budgets above. The constraints hold ``scan_en`` constant
+in both modes, so no path from it is timed, and a change of ``scan_en`` must settle
+throughout both levels before the next clock edge. Capture is not constrained as a mode
+of its own. Nothing holds the SRAM enables off while shifting, so after a scan test the
+bank contents are unknown, and both domains must be reset and the clear run again, as after
+power-up.
+
+The synthesized netlists hold no chains, since the chains are stitched in layout. An
+equivalence check of a delivered netlist against the RTL must therefore hold ``scan_en``
+at 0 and leave the scan ports out.
+
+
+Power
+=====
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M9 straps, and
+the IR-drop budget assumes that the supply reaches them through bumps on those straps. The
+top crosses the partitions with M7 straps that land on the partitions' M6 straps, which
+are the partitions' supply pins. The top's M5 and M6 straps cover the spine and stop
+0.5 um short of each partition.
+
+=========  ======  ==========  ==========  ==========  ======================================
+Level      Layer   Direction   Width (um)  Pitch (um)  Role
+=========  ======  ==========  ==========  ==========  ======================================
+both       M1, M2  horizontal  0.018       each row    cell rails along the rows
+partition  M5      vertical    0.12        2.16        straps, also over the SRAMs' M4 bars
+partition  M6      horizontal  0.288       4.32        straps, the partition's supply pins
+top        M5      vertical    0.12        2.16        spine straps
+top        M6      horizontal  0.288       4.32        spine straps
+top        M7      vertical    0.544       10.8        straps across the partitions
+top        M8      horizontal  1.6         21.6        mesh
+top        M9      vertical    1.6         21.6        mesh, the block's supply pins
+=========  ======  ==========  ==========  ==========  ======================================
+
+The pitch is that of one net's straps. The static IR-drop limit is 2% of the supply on
+each rail for the block as a whole, measured from the top's M9 pins. The partition takes
+0.5% from its M6 pins to its cells, and the top takes 1.5% from its M9 pins to the
+partitions' pins and to its own cells. The two levels use the whole 2%, so the top leaves
+none of it to the chip. The share left to the parent is the chip's total budget less 2%,
+and it must cover the whole drop ahead of the top's M9 pins, in the chip's grid, bumps and
+package. The partition measured 0.25% in its sign-off. At the top, sign-off joins each
+partition's power to the grid at one node at the partition's centre and reads 3.0% (VDD)
+and 3.3% (VSS) there, which stays an open item. The top's own cells, with the partitions
+drawing no current, drop 0.22% (VDD) and 0.26% (VSS) from the M9 pins (``make ir-top``).
+
+
+Views and timing
+================
+
+Corners and constraints
+-----------------------
+
+The views cover three corners. Setup is timed at SS (0.63 V, 100 C) and hold at SS and
+FF, and TT is the typical corner of sign-off. Each mode has one constraint file to read, which
+sources the others:
+
+==========================  ======================  ===================================================
+File                        Read for                Holds
+==========================  ======================  ===================================================
+``wcb_top_func.sdc``        func                    ``clk`` at 1.111 ns, ``ring_clk`` at 10 ns,
+                                                    ``scan_en`` at 0, the port budgets of func
+``wcb_top_shift.sdc``       shift                   both clocks at 10 ns, ``scan_en`` at 1, the tester
+                                                    budgets of shift
+``wcb_top_crossings.sdc``   sourced by both modes   the reset-to-ready bounds and the clock crossings,
+                                                    with names of the flat top netlist
+``wcb_margins.sdc``         sourced by every mode   uncertainty, port driver and load, on-chip derates
+                            of both levels          and the SRAM derate
+==========================  ======================  ===================================================
+
+The crossings file needs ``core_period`` and ``ring_period``, which each mode file sets
+before sourcing it. Each mode file also sources the sign-off command's SDC helper, whose
+``at_mean_arrival`` points every budget at the mean clock arrival. Read after the clock
+tree exists, with ``::clock_tree_built`` set to 1, the budgets count from the propagated
+arrival. Read before, they count from the clock pin. The partition's constraints,
+``wcb_partition_func.sdc`` and ``wcb_partition_shift.sdc``, hold its spine budgets and are
+needed only to retime the partition alone.
+
+Partition views
+---------------
+
+The partition's abstract LEF and its Liberty views are written from its final database
+with extracted parasitics, one corner per session, so no view takes another corner's
+delays. The LEF comes from the SS session. The views are timed from the partition's func
+constraints, so shift across the partitions is timed flat. The driving cells are taken out
+of those constraints for the views, because the timing model would otherwise add the clock
+pin's driver to every arc and read hold at the top too kindly.
+
+Flat timing
+-----------
+
+The top is timed flat with its eight partitions from the two final netlists and their
+parasitics. The partition's SPEF is read once for each copy, under that copy's path:
+
+.. code-block:: tcl
+
+   read_liberty ...                   ;# the corner's cell libraries, then both SRAMs
+   read_verilog wcb_partition.v
+   read_verilog wcb_top.v
+   link_design wcb_top
+
+   read_spef wcb_top.spef
+   foreach part {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7} {
+     read_spef -path $part wcb_partition.spef
+   }
+
+   set ::clock_tree_built 1
+   read_sdc wcb_top_func.sdc
+   set_propagated_clock [all_clocks]
+
+``make flat-timing`` runs this for func and shift at SS and FF, one mode and corner per
+session, and fails on a missing file or report section or on negative slack. In the first
+full sign-off of both levels it found a worst setup slack of +10.4 ps (func at SS) and a
+worst hold slack of +2.2 ps (func at FF).
+
+The GDS of both levels holds the SRAMs as empty cells, because the kit's fakeram macros
+have no layout. The top's GDS holds the partition's GDS in its eight places.
+
+
+Kit update and hand-off
+=======================
+
+After sign-off on the installed kit the library group releases an update of the kit. It bans
+``XOR2xp5``, ``XNOR2xp5`` and ``MAJIxp5`` in all three flavours (R, L and SL) and raises
+the wire capacitance of M2 to M4 by 10%. We take both levels to it by an ECO on the frozen
+routed databases, with no new synthesis. The partition goes first, since the top reads its
+new views. Each banned cell is replaced by the smallest allowed cell of its function,
+placed incrementally, and timing is closed again with the new capacitance. The RTL stays
+frozen, and the constraints are the same for both kits.
+
+``make handoff`` builds one folder of views for each kit under ``$(BUILD)/handoff/``. Each
+folder holds ``wcb_partition/`` and ``wcb_top/``, with the GDS, the abstract LEF, Liberty
+at SS, TT and FF, the netlist, the SPEF of each corner and the SDC of each mode, and a
+MANIFEST with the checksum of every file and the commit they were built from.
+
+=================  ====================  ====================================================
+Folder             Kit                   Views
+=================  ====================  ====================================================
+``kit-installed``  ASAP7 as installed    the frozen databases signed off on the installed
+                                         kit (the partition's final stage and the top's
+                                         ECO stage), read with the installed libraries and
+                                         extraction rules
+``kit-update``     the updated kit       both levels after the kit-update ECO, with no
+                                         banned cell, read with the updated Liberty, cell
+                                         LEF and extraction rules
+=================  ====================  ====================================================
+
+The two folders must not be mixed. The top in ``kit-update`` was closed against the
+partition's ``kit-update`` views, and its parasitics carry the raised capacitance. The
+sign-off figures of each kit are kept in the README, section Results, which also lists the
+top's open sign-off items.
