@@ -581,6 +581,11 @@ top           625.37 x 312.66       eight partitions in two rows
 A later RTL change needs a reason from a sign-off report, a review case or a failing
 test, and its commit names that reason.
 
+The databases signed off on the installed kit are frozen for the kit update: the
+partition's final stage and the top's ECO stage, as the flow at commit ``396c1b9``
+builds them from the frozen RTL with 8 threads. ``signoff/frozen/`` holds the checksums
+of their DEF and netlist, and the kit-update ECO stops on any difference.
+
 
 Kit update
 ==========
@@ -594,13 +599,13 @@ banned cells, cell LEF without them, and the changed RC rules.
 We take it by ECO on the frozen routed databases, partition first, since the
 top reads the partition's new views. Each banned instance is replaced by the
 smallest allowed cell of its function (``XOR2x2`` and ``XNOR2x2`` are smaller
-than the x1 cells, and ``MAJIxp5`` becomes ``MAJx2`` and an inverter), placed
-incrementally, and timing is closed again with the new capacitance. The codecs
-and the pair comparators hold most of these cells, so we expect, by estimate,
-thousands at the top and hundreds per partition. The frozen RTL and scripts stay as they
-are. The ECO has its own sign-off configuration per level with the same
-limits, a frozen table and its own targets, and its databases must hold no
-banned instance.
+than the x1 cells, and ``MAJIxp5`` becomes ``AOI222xp33`` with its inputs paired
+as an inverted majority, one cell and no new net), placed incrementally, and
+timing is closed again with the new capacitance. The frozen databases held 574
+banned cells in the partition and 250 at the top, 42 of them
+``MAJIxp5``. The frozen RTL and scripts stay as they are. The ECO has its own
+sign-off configuration per level with the same limits and a frozen table, and
+its databases must hold no banned instance.
 
 
 Verification
