@@ -55,8 +55,25 @@ ECO                +10.4       +10.0       7 threshold swaps, 124 hold buffers,
                                            311 nets routed again, 0 violations
 =================  ==========  ==========  =========================================
 
+Power and IR drop
+-----------------
+
 Power and IR drop ran once the locked limits stopped giving power to the SRAMs, which sit
-inside the partitions: each partition counts with the 36.36 mW of its own run.
+inside the partitions: each partition counts with the 36.36 mW of its own run. Power
+passed. The IR drop did not::
+
+    fail drop/VDD: 2.998 % (at most 1.5), 21 mV at u_part4 (80.082, 43.392)
+    fail drop/VSS: 3.3289 % (at most 1.5), 23.3 mV at u_part2 (389.394, 267.096)
+
+The eight lowest nodes of the run's voltage map are the eight partitions, each at one
+point on M1 at its centre (u_part4 at 80.08, 43.39 um, u_part2 at 389.39, 267.10 um),
+0.679 to 0.689 V against 0.689 V for the worst cell of the top's own. Sign-off thus joins
+each partition's 52 mA to the grid at one node, where the partition draws it through its
+M6 supply straps over its whole area, as its own run (0.25%) models. The item stays
+open, with a reason that starts with 'tool:'. ``make ir-top`` stands in for it: the top's
+own cells, timed at SS with default activity and the partitions drawing no current, drop
+0.22% on VDD and 0.26% on VSS from the M9 pins. It leaves out the partitions' current in
+the top's straps, so it does not show that the top meets its 1.5%.
 
 The round bus
 -------------
@@ -100,13 +117,29 @@ channel of the ring node through 814 tracks::
 The RTL change was taken back, and trials A and B left no setting behind: the
 ``net_layers`` and ``opt_config`` settings that they used are not set. The kept run
 reached +10.4 ps after 7 threshold swaps, and its worst path is now a store port path
-(``u_store_port.decode_sel`` to ``room_q``), not the round bus. The SLVT share is 26.4%,
-under the 28% limit but not the margin that the review asked for. What limits it is the
-repair on global routes, which sees the round bus 300 ps late and takes the share from
-7.5% to 26.4% before extraction shows the bus within 4 ps. A recovery of thresholds in
-the ECO stage (``repair_timing -recover_power`` with matching footprints and 20 ps kept)
-was tried on the final database and taken back by the tool itself, which found that it
-saved no area or cost slack.
+(``u_store_port.decode_sel`` to ``room_q``), not the round bus. Threshold recovery
+------------------
+
+The stage reports counted 26.4% SLVT, but over all cells with the taps; ``make targets``
+counts the logic cells alone and read 28.8% (43,729 of 151,985), over the 28% limit. The
+repair on global routes, which sees the round bus 300 ps late, takes the share from 7.5%
+to 26.4% before extraction shows the bus within 4 ps, and most of those cells end on
+paths with hundreds of ps in hand: 33,864 SLVT cells had at least 200 ps. A recovery by
+``repair_timing -recover_power`` with matching footprints and 20 ps kept was tried on the
+final database and taken back by the tool itself, which found that it saved no area or
+cost slack. The ECO stage now gives LVT of the same footprint to every SLVT cell whose
+outputs keep at least 100 ps (``eco_recover_slack``), and takes back any swap on a path
+that then misses its 10 ps; no wire moves.
+
+==================  ==========  ==========  ===========================
+top ECO             setup SS    hold FF     SLVT (all cells / logic)
+==================  ==========  ==========  ===========================
+before recovery     +10.4       +10.0       26.4% / 28.8%
+after recovery      +10.3       +10.0       4.1% / 4.5%
+==================  ==========  ==========  ===========================
+
+36,963 cells took LVT and none had to be taken back. The database after recovery is the
+frozen one.
 
 What-if timing with M2 to M4 capacitance raised by 10%
 ------------------------------------------------------

@@ -17,6 +17,12 @@ report_stage eco before
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp \
   -skip_size_down -setup_margin $eco_setup_margin
 
+# thresholds back from SLVT where slack allows
+if {[info exists eco_recover_slack]} {
+  recover_slvt $eco_recover_slack $eco_setup_margin
+  report_stage eco recovered
+}
+
 # Hold: buffers only at the ends that miss the margin, placed and routed incrementally
 remove_fillers
 global_route -start_incremental

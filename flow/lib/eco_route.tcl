@@ -81,3 +81,49 @@ proc route_changes {step old_places old_pins} {
     detailed_route -output_drc $dir/${step}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
   }
 }
+
+# Threshold recovery: SLVT cells whose outputs keep at least min_slack of setup slack take
+# the LVT cell of the same footprint, so no wire moves. Swaps on paths that then miss the
+# margin are taken back, worst path first.
+proc recover_slvt {min_slack margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> stem]} continue
+    set worst ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slack [get_property $pin slack_max]
+      if {$slack eq "INF"} continue
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq "" || $worst < $min_slack} continue
+    set lvt [$db findMaster ${stem}_ASAP7_75t_L]
+    if {$lvt eq "NULL" || [$lvt getWidth] != [[$inst getMaster] getWidth]} continue
+    if {[$inst swapMaster $lvt]} { dict set swapped [$inst getName] $master }
+  }
+  puts "eco: [dict size $swapped] SLVT cells with $min_slack ps in hand take LVT"
+
+  set taken_back 0
+  for {set round 0} {$round < 200} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack -slack_max $margin]
+    if {![llength $paths]} break
+    set found 0
+    foreach path $paths {
+      foreach pin [[$path path] pins] {
+        set name [get_full_name [get_property $pin instance]]
+        if {![dict exists $swapped $name]} continue
+        [$block findInst $name] swapMaster [$db findMaster [dict get $swapped $name]]
+        dict unset swapped $name
+        incr taken_back
+        set found 1
+      }
+    }
+    if {!$found} break
+  }
+  puts "eco: $taken_back of them taken back to SLVT to keep $margin ps"
+}

@@ -77,3 +77,8 @@ lappend kit_dont_use HB*_ASAP7_75t_*
 
 # ECO on the routed top: sign-off extracts afresh and reads a few ps apart from the router
 set eco_setup_margin 10
+
+# The repair on global routes saw the round bus up to 300 ps late and took the SLVT share
+# from 7.5% to 26.4% of all cells (28.8% of the logic cells), most of it on paths that
+# extraction shows with hundreds of ps in hand. The ECO stage gives those cells LVT back.
+set eco_recover_slack 100
