@@ -582,7 +582,7 @@ A later RTL change needs a reason from a sign-off report, a review case or a fai
 test, and its commit names that reason.
 
 The databases signed off on the installed kit are frozen for the kit update: the
-partition's final stage and the top's ECO stage, as the flow at commit ``396c1b9``
+partition's final stage and the top's ECO stage, as the flow at commit ``07481be``
 builds them from the frozen RTL with 8 threads. ``signoff/frozen/`` holds the checksums
 of their DEF and netlist, and the kit-update ECO stops on any difference.
 
