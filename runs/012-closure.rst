@@ -158,8 +158,18 @@ flat, func          -0.3        +32.6       +315.0      +5.5
 The top loses 10.7 ps, on one store port path (TNS -0.3 ps). The aim of positive slack
 in the what-if is missed by 0.3 ps. The partition loses 0.4 ps.
 
-Not run here
-------------
+Sign-off and own checks
+-----------------------
 
-The full sign-off of both levels on this layout and the project's own checks are in the
-runs table and ``runs/signoff.csv``.
+The partition: ``SIGNOFF PASS``, 28 checks, setup +78.2 ps, hold +10.3 ps, recorded. The
+top before its threshold recovery: ``SIGNOFF OPEN`` on ir alone, 28 passed (setup
++13.2 ps, hold +8.9 ps, mutants 29 of 30 and 19 of 20). The top after it, the frozen
+database: every layout and timing check passed (setup +13.2 ps, hold +8.9 ps), while
+bench, coverage, mutants, gatesim, power and goals failed because the testbench did not
+build (a testbench edit, since taken back, was in the tree); a run of those checks alone
+on the same database then passed them, with ir open. Own checks on the frozen databases:
+scan shift (4 and 9 chains), the four-state runs, write latency, flat timing (func at SS
++10.3 ps, hold at FF +6.1 ps), ``make equiv-top`` (all 11,999 points) and ``make
+ir-top``. ``make targets`` passes SLVT (1.0% and 4.5%), outlines, channels and
+utilization, and fails the IR sum and clock skew against the tree builder's aims (34.2 ps
+against 25, 39.5 ps against 30).

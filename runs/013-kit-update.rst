@@ -75,5 +75,26 @@ the logic, which counted each swapped cell as removed (2,631 changes) once the b
 cells had no Liberty; rtl and the project's own proofs compare the ECO netlists with the
 RTL instead (``make equiv-partition``, ``make equiv-top``).
 
-The sign-off verdicts, the own checks on the ECO databases and the hand-off are in the
-runs table, ``runs/signoff.csv`` and the README.
+Results
+-------
+
+The partition on the updated kit: ``SIGNOFF PASS``, 29 checks, setup +53.4 ps, hold
++10.7 ps, IR drop 0.24%. The top: 29 checks passed, setup +15.3 ps, hold +9.7 ps, and ir
+failed with the same figures as on the installed kit::
+
+    fail drop/VDD: 2.9956 % (at most 1.5), 21 mV at u_part4 (80.082, 43.392)
+    fail drop/VSS: 3.3261 % (at most 1.5), 23.3 mV at u_part2 (389.394, 267.096)
+
+The configuration has its own name, ``wcb_top_kit``, and its pending row was added while
+the run was going; the item is the tool item of the installed kit's top. Sign-off's frozen
+check counted 317 resized cells, 7 added, 168 moved and 1,363 nets routed again at the top.
+
+The project's own checks on the ECO databases passed: no banned cell in either level's
+netlist or DEF (the same check failed on the installed netlists), the equivalence proofs of
+both levels' ECO netlists against the RTL, scan shift through all chains, the four-state
+run with the partition's ECO netlist, flat timing of the top with the eight ECO partitions
+under the new rules (func at SS +9.3 ps, hold at FF +6.0 ps, shift met), and the top's own
+IR drop (0.23% VDD, 0.24% VSS). ``make targets`` on these reports passes SLVT (1.0% and
+4.5%), outlines, channels and utilization, and fails the IR sum (the tool item) and clock
+skew against the tree builder's aims (34.4 ps against 25 in the partition, 39.7 ps against
+30 at the top). ``make handoff`` wrote both folders of views with their manifests.

@@ -19,10 +19,10 @@ run                                    stage       WNS         TNS       hold   
 012 partition, closure                 sign-off    +78.2       0         +10.3    1,137 (0)        0      10,708
 012 top, closure                       sign-off    +13.2       0         +8.9     1,077 (0)        0      195,529
 013 partition, kit update ECO          sign-off    +53.4       0         +10.7    --               0      10,708
-013 top, kit update ECO                eco         +9.3        0         +10.1    --               0      195,529
+013 top, kit update ECO                sign-off    +15.3       0         +9.7     --               0      195,529
 =====================================  ==========  ==========  ========  =======  ===============  =====  ==============
 
 Runs 010 to 013 took the RTL at the freeze commit; 012 and 013 are the frozen databases,
 built by the flow at commit ``07481be``, and their kit-update ECO. Their slack is
-sign-off's, but the ECO stage's own extracted figure for 011 and for the top in 013;
+sign-off's, but the ECO stage's own extracted figure for 011;
 ``runs/signoff.csv`` holds the recorded sign-off figures.
