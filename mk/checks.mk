@@ -104,15 +104,23 @@ write-latency: $(LATENCY_DIR)/Vwrite_latency_tb
 	@grep -E '^LATENCY' $(LATENCY_DIR)/run.log | head -80
 	@test "$$(grep -E '^LATENCY (PASS|FAIL)' $(LATENCY_DIR)/run.log | tail -1)" = "LATENCY PASS"
 
-# The top's own static IR drop with the partitions drawing no current, which stands in
-# for sign-off's ir check at the top while that stays open (signoff/pending). It fails
-# unless both rails report a drop, and above 1.5%.
+# The top's static IR drop, with each partition's power (from its own sign-off run) drawn
+# through the top's vias onto its M6 straps. It stands in for sign-off's ir check at the top
+# while that stays open (signoff/pending), and fails unless both rails report a drop of at
+# most 1.5% and, with the partition's own drop added, at most 2%.
 IR_TOP_DEF ?= $(PNR_BUILD)/wcb_top/eco/eco.def
 IR_TOP_LEF ?= $(PNR_BUILD)/wcb_partition/abstract/wcb_partition.lef
+IR_PARTITION_REPORT ?= $(BUILD)/signoff/wcb_partition/report.json
+IR_TOP_DIR ?= $(CHECKS_DIR)/ir-top
 .PHONY: ir-top
 ir-top:
-	@mkdir -p $(CHECKS_DIR)/ir-top
-	IR_DEF=$(IR_TOP_DEF) IR_BLOCK_LEF=$(IR_TOP_LEF) openroad -no_splash -threads $(THREADS) -exit scripts/ir_top.tcl \
-	  > $(CHECKS_DIR)/ir-top/ir.log 2>&1 || { tail -5 $(CHECKS_DIR)/ir-top/ir.log; exit 1; }
-	@awk '/^Net +:/ { net = $$3 } /^Percentage drop/ { print "ir-top: " net " " $$4 " %"; n++; if ($$4 > 1.5) bad++ } \
-	  END { if (n != 2) { print "ir-top: " n + 0 " of 2 rails reported"; exit 1 } if (bad) exit 1 }' $(CHECKS_DIR)/ir-top/ir.log
+	@mkdir -p $(IR_TOP_DIR)
+	@power=$$(python3 scripts/report_figure.py $(IR_PARTITION_REPORT) power_mw) && \
+	IR_DEF=$(IR_TOP_DEF) IR_BLOCK_LEF=$(IR_TOP_LEF) IR_SINK_LEF=$(IR_TOP_DIR)/sinks.lef IR_PARTITION_MW=$$power \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/ir_top.tcl > $(IR_TOP_DIR)/ir.log 2>&1 \
+	  || { tail -5 $(IR_TOP_DIR)/ir.log; exit 1; }
+	@block=$$(python3 scripts/report_figure.py $(IR_PARTITION_REPORT) ir_drop_pct) && \
+	awk -v block=$$block '/^Net +:/ { net = $$3 } \
+	  /^Percentage drop/ { n++; sum = $$4 + block; print "ir-top: " net " " $$4 " %, with the partition " block " %: " sum " %"; \
+	    if ($$4 > 1.5 || sum > 2.0) bad++ } \
+	  END { if (n != 2) { print "ir-top: " n + 0 " of 2 rails reported"; exit 1 } if (bad) exit 1 }' $(IR_TOP_DIR)/ir.log

@@ -7,6 +7,9 @@
 SIGNOFF_DIR = $(BUILD)/signoff
 HANDOFF_DIR = $(BUILD)/handoff
 
+# A release build passes --record here, and -j for the cores to use
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff signoff-partition signoff-top signoff-checks handoff
 .PHONY: signoff-partition-kit signoff-top-kit signoff-checks-kit
 
@@ -14,10 +17,10 @@ signoff: signoff-partition signoff-top signoff-partition-kit signoff-top-kit sig
   signoff-checks-kit handoff
 
 signoff-partition: final-partition abstract-partition
-	signoff run signoff/wcb_partition.toml --out $(SIGNOFF_DIR)/wcb_partition
+	signoff run signoff/wcb_partition.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_partition
 
 signoff-top: signoff-partition eco-top
-	signoff run signoff/wcb_top.toml --out $(SIGNOFF_DIR)/wcb_top
+	signoff run signoff/wcb_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_top
 
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory scan-partition scan-top xcheck write-latency flat-timing targets what-if equiv-top ir-top
@@ -26,11 +29,11 @@ signoff-checks: signoff-top
 # with the committed checksums, then the sign-off configurations of the updated kit
 signoff-partition-kit: signoff-top kit-update
 	$(MAKE) --no-print-directory kit-eco-partition kit-abstract-partition
-	signoff run signoff/wcb_partition_kit.toml --out $(SIGNOFF_DIR)/wcb_partition_kit
+	signoff run signoff/wcb_partition_kit.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_partition_kit
 
 signoff-top-kit: signoff-partition-kit
 	$(MAKE) --no-print-directory kit-eco-top
-	signoff run signoff/wcb_top_kit.toml --out $(SIGNOFF_DIR)/wcb_top_kit
+	signoff run signoff/wcb_top_kit.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_top_kit
 
 KIT_P = $(P)/kit_eco/kit_eco
 KIT_T = $(T)/kit_eco/kit_eco
@@ -46,6 +49,9 @@ signoff-checks-kit: signoff-top-kit
 	  --partition-report $(SIGNOFF_DIR)/wcb_partition_kit/report.json --top-report $(SIGNOFF_DIR)/wcb_top_kit/report.json \
 	  --partition-netlist $(KIT_P).v --top-netlist $(KIT_T).v --top-def $(KIT_T).def \
 	  --partition-lef $(P)/kit_abstract/wcb_partition.lef"
+	$(MAKE) --no-print-directory ir-top IR_TOP_DIR=$(CHECKS_DIR)/kit/ir-top PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR)) \
+	  IR_TOP_DEF=$(KIT_T).def IR_TOP_LEF=$(P)/kit_abstract/wcb_partition.lef \
+	  IR_PARTITION_REPORT=$(SIGNOFF_DIR)/wcb_partition_kit/report.json
 
 # Views for chip integration, one folder for each kit. The kit's extraction rules have a
 # single RC corner, so each level's three SPEF files are one extraction under three names.
