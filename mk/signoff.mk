@@ -10,6 +10,10 @@ HANDOFF_DIR = $(BUILD)/handoff
 # A release build passes --record here, and -j for the cores to use
 SIGNOFF_ARGS ?=
 
+# Steps inside each target run one at a time, so that make -j2 signoff only lets the
+# own checks of the installed kit run beside the updated kit's ECO and sign-off
+SUBMAKE = $(MAKE) --no-print-directory -j1
+
 .PHONY: signoff signoff-partition signoff-top signoff-checks handoff
 .PHONY: signoff-partition-kit signoff-top-kit signoff-checks-kit
 
@@ -23,35 +27,35 @@ signoff-top: signoff-partition eco-top
 	signoff run signoff/wcb_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_top
 
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory scan-partition scan-top xcheck write-latency flat-timing targets what-if equiv-top ir-top
+	$(SUBMAKE) scan-partition scan-top xcheck write-latency flat-timing ir-top targets what-if equiv-top
 
 # The updated kit: each level's ECO on its frozen database, which the ECO stage compares
 # with the committed checksums, then the sign-off configurations of the updated kit
 signoff-partition-kit: signoff-top kit-update
-	$(MAKE) --no-print-directory kit-eco-partition kit-abstract-partition
+	$(SUBMAKE) kit-eco-partition kit-abstract-partition
 	signoff run signoff/wcb_partition_kit.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_partition_kit
 
 signoff-top-kit: signoff-partition-kit
-	$(MAKE) --no-print-directory kit-eco-top
+	$(SUBMAKE) kit-eco-top
 	signoff run signoff/wcb_top_kit.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_top_kit
 
 KIT_P = $(P)/kit_eco/kit_eco
 KIT_T = $(T)/kit_eco/kit_eco
 signoff-checks-kit: signoff-top-kit
 	python3 scripts/check_banned.py $(KIT_P).v $(KIT_P).def $(KIT_T).v $(KIT_T).def
-	$(MAKE) --no-print-directory equiv-partition NETLIST=$(KIT_P).v
-	$(MAKE) --no-print-directory equiv-top TOP_EQUIV_NETLIST=$(KIT_T).v
-	$(MAKE) --no-print-directory scan-partition scan-top xcheck-netlist CHECKS_DIR=$(CHECKS_DIR)/kit \
+	$(SUBMAKE) equiv-partition NETLIST=$(KIT_P).v
+	$(SUBMAKE) equiv-top TOP_EQUIV_NETLIST=$(KIT_T).v
+	$(SUBMAKE) scan-partition scan-top xcheck-netlist CHECKS_DIR=$(CHECKS_DIR)/kit \
 	  SCAN_PART_NETLIST=$(KIT_P).v SCAN_TOP_NETLIST=$(KIT_T).v CHECK_KIT=$(abspath $(KIT_UPDATE_DIR))
-	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(T)/flat_kit PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR)) \
+	$(SUBMAKE) flat-timing FLAT_DIR=$(T)/flat_kit PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR)) \
 	  FLAT_TOP_NETLIST=$(KIT_T).v FLAT_TOP_SPEF=$(KIT_T).spef FLAT_PART_NETLIST=$(KIT_P).v FLAT_PART_SPEF=$(KIT_P).spef
-	$(MAKE) --no-print-directory targets CHECKS_DIR=$(CHECKS_DIR)/kit TARGETS_ARGS="\
-	  --partition-report $(SIGNOFF_DIR)/wcb_partition_kit/report.json --top-report $(SIGNOFF_DIR)/wcb_top_kit/report.json \
-	  --partition-netlist $(KIT_P).v --top-netlist $(KIT_T).v --top-def $(KIT_T).def \
-	  --partition-lef $(P)/kit_abstract/wcb_partition.lef"
-	$(MAKE) --no-print-directory ir-top IR_TOP_DIR=$(CHECKS_DIR)/kit/ir-top PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR)) \
+	$(SUBMAKE) ir-top IR_TOP_DIR=$(CHECKS_DIR)/kit/ir-top PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR)) \
 	  IR_TOP_DEF=$(KIT_T).def IR_TOP_LEF=$(P)/kit_abstract/wcb_partition.lef \
 	  IR_PARTITION_REPORT=$(SIGNOFF_DIR)/wcb_partition_kit/report.json
+	$(SUBMAKE) targets CHECKS_DIR=$(CHECKS_DIR)/kit TARGETS_ARGS="\
+	  --partition-report $(SIGNOFF_DIR)/wcb_partition_kit/report.json --top-report $(SIGNOFF_DIR)/wcb_top_kit/report.json \
+	  --partition-netlist $(KIT_P).v --top-netlist $(KIT_T).v --top-def $(KIT_T).def \
+	  --partition-lef $(P)/kit_abstract/wcb_partition.lef --top-ir-log $(CHECKS_DIR)/kit/ir-top/ir.log"
 
 # Views for chip integration, one folder for each kit. The kit's extraction rules have a
 # single RC corner, so each level's three SPEF files are one extraction under three names.

@@ -120,6 +120,8 @@ def main():
     parser.add_argument("--partition-lef", default="build/wcb_partition/abstract/wcb_partition.lef")
     parser.add_argument("--partition-setup", default="flow/wcb_partition/setup.tcl")
     parser.add_argument("--top-setup", default="flow/wcb_top/setup.tcl")
+    parser.add_argument("--top-ir-log", default="build/checks/ir-top/ir.log",
+                        help="log of make ir-top, whose drop stands in for the top's sign-off figure")
     args = parser.parse_args()
     checks = Checks()
     levels = {"partition": (args.partition_report, args.partition_netlist, "wcb_partition", args.partition_setup),
@@ -199,6 +201,25 @@ def main():
                 continue
             checks.add("both", f"static IR drop, {rail}", f"{part:.2f}% + {top:.2f}% = {part + top:.2f}%",
                        f"<= {IR_DROP_LIMIT_PCT:.0f}%", part + top <= IR_DROP_LIMIT_PCT)
+
+    # The top's drop from make ir-top, with the partitions' current at the top's vias onto their straps
+    try:
+        with open(args.top_ir_log) as log:
+            text = log.read()
+        own = dict(re.findall(r"^Net\s+:\s+(\S+)\s*\n(?:.*\n)*?Percentage drop\s+:\s+(\S+)\s+%", text, re.M))
+        if set(own) != {"VDD", "VSS"}:
+            raise ValueError(f"rails {sorted(own)} reported, not VDD and VSS")
+        part = (drops.get("partition") or {}).get("worst rail")
+        for rail, value in sorted(own.items()):
+            top = float(value)
+            checks.add("top", f"static IR drop, {rail} (own stand-in)", f"{top:.2f}%", "<= 1.5%", top <= 1.5)
+            if part is None:
+                checks.missing("both", f"static IR drop, {rail} (own stand-in)", "the partition has no figure")
+            else:
+                checks.add("both", f"static IR drop, {rail} (own stand-in)", f"{part:.2f}% + {top:.2f}% = {part + top:.2f}%",
+                           f"<= {IR_DROP_LIMIT_PCT:.0f}%", part + top <= IR_DROP_LIMIT_PCT)
+    except (OSError, ValueError) as error:
+        checks.missing("top", "static IR drop (own stand-in)", str(error))
 
     # Clock skew and insertion delay
     for level, values in reports.items():
