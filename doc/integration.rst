@@ -343,9 +343,11 @@ partitions' pins and to its own cells. The two levels use the whole 2%, so the t
 none of it to the chip. The share left to the parent is the chip's total budget less 2%,
 and it must cover the whole drop ahead of the top's M9 pins, in the chip's grid, bumps and
 package. The partition measured 0.25% in its sign-off. At the top, sign-off joins each
-partition's power to the grid at one node at the partition's centre and reads 3.0% (VDD)
-and 3.3% (VSS) there, which stays an open item. The top's own cells, with the partitions
-drawing no current, drop 0.22% (VDD) and 0.26% (VSS) from the M9 pins (``make ir-top``).
+partition's power to the grid at the centre of each of its M6 straps, so that the whole
+current crosses the partition's thin straps sideways, and reads 3.0% (VDD) and 3.3% (VSS)
+there, which stays an open item. With each partition's power drawn instead through the
+top's vias onto its straps, an equal share at each, the top drops 0.65% (VDD) and 0.63%
+(VSS) from its M9 pins, 0.90% with the partition's own drop (``make ir-top``, both kits).
 
 
 Views and timing
