@@ -18,7 +18,8 @@ SUBMAKE = $(MAKE) --no-print-directory -j1
 .PHONY: signoff-partition-kit signoff-top-kit signoff-checks-kit
 
 signoff: signoff-partition signoff-top signoff-partition-kit signoff-top-kit signoff-checks \
-  signoff-checks-kit handoff
+  signoff-checks-kit
+	$(SUBMAKE) handoff
 
 signoff-partition: final-partition abstract-partition
 	signoff run signoff/wcb_partition.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_partition
