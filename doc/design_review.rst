@@ -5,7 +5,8 @@ Mahanadi-WCB design review
 Before design work, reviewers with no part in the plan worked concrete cases
 through it and reported the faults they could show. A second review, after the
 plan was fixed, raised five more cases (R2-1 to R2-5), and the first full sign-off
-twelve more (R3-1 to R3-5 from its verification, R3-6 to R3-12 from its layout). The table keeps each
+twelve more (R3-1 to R3-5 from its verification, R3-6 to R3-12 from its layout), and
+the closure one more (R3-13). The table keeps each
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Edge numbers follow the pipeline tables of the
 specification.
@@ -281,3 +282,15 @@ specification.
      - low
      - ``make targets`` reads both levels' reports for each kit.
      - make targets
+   * - R3-13
+     - Sign-off reads the top's static IR drop at 3.0% (VDD) and 3.3%
+       (VSS) against 1.5%, the worst nodes being the eight partition
+       centres.
+     - medium
+     - None in the design. Sign-off joins each partition's power at the
+       centre of each of its M6 straps, so the current runs sideways along
+       the partition's own straps, which the partition's grid does not do.
+       Drawn through the top's 208 to 224 vias onto each partition's straps,
+       the top drops 0.65% and 0.63%, 0.90% with the partition's own drop.
+       The item stays open under a 'tool:' row.
+     - make ir-top, make targets, both kits

@@ -27,6 +27,8 @@ wcb_partition_kit,setup_slack_ns,0.053446
 wcb_partition_kit,synth_cells,28161
 wcb_partition_kit,timed_endpoints,23634
 wcb_partition_kit,wire_length_um,271881
+wcb_top,bench_read_latency_cycles,8
+wcb_top,bench_store_bytes_per_cycle,128
 wcb_top,cell_area_um2,16200.1
 wcb_top,core_area_um2,193508
 wcb_top,die_area_um2,195529
@@ -35,6 +37,7 @@ wcb_top,exceptions,14
 wcb_top,hold_slack_ns,0.008933
 wcb_top,max_delays_ns,11.111
 wcb_top,period_ns,1.111
+wcb_top,power_mw,335.568
 wcb_top,setup_slack_ns,0.013159
 wcb_top,synth_cells,39039
 wcb_top,timed_endpoints,65224
