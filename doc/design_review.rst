@@ -6,7 +6,7 @@ Before design work, reviewers with no part in the plan worked concrete cases
 through it and reported the faults they could show. A second review, after the
 plan was fixed, raised five more cases (R2-1 to R2-5), and the first full sign-off
 twelve more (R3-1 to R3-5 from its verification, R3-6 to R3-12 from its layout), and
-the closure one more (R3-13). The table keeps each
+the closure two more (R3-13 and R3-14). The table keeps each
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Edge numbers follow the pipeline tables of the
 specification.
@@ -294,3 +294,16 @@ specification.
        the top drops 0.65% and 0.63%, 0.90% with the partition's own drop.
        The item stays open under a 'tool:' row.
      - make ir-top, make targets, both kits
+   * - R3-14
+     - The mutant that stops a merge from clearing an entry's idle count
+       (entry 12 of bank 4 in the top) survives the testbench. The entry
+       then goes due 16 edges after its allocation while it keeps merging,
+       but the entries below it go due first and drain one after another,
+       which hides its early write.
+     - low
+     - None needed in the design. partial_rmw now keeps entry 12 of bank 4
+       merging every 8 edges at threshold 0 while entries 0 to 11 go idle
+       and drain, then resets the core: the row of entry 12 must keep its
+       old value. It also checks that entries 0 and 12 of banks 4 and 11
+       are not written before their idle time.
+     - partial_rmw, sign-off mutants (20 of 20 control mutants of the top)
