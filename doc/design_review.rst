@@ -291,7 +291,7 @@ specification.
        centre of each of its M6 straps, so the current runs sideways along
        the partition's own straps, which the partition's grid does not do.
        Drawn through the top's 208 to 224 vias onto each partition's straps,
-       the top drops 0.65% and 0.63%, 0.90% with the partition's own drop.
+       the top drops 0.66% and 0.54%, 0.91% with the partition's own drop.
        The item stays open under a 'tool:' row.
      - make ir-top, make targets, both kits
    * - R3-14

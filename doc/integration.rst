@@ -346,8 +346,8 @@ package. The partition measured 0.25% in its sign-off. At the top, sign-off join
 partition's power to the grid at the centre of each of its M6 straps, so that the whole
 current crosses the partition's thin straps sideways, and reads 3.0% (VDD) and 3.3% (VSS)
 there, which stays an open item. With each partition's power drawn instead through the
-top's vias onto its straps, an equal share at each, the top drops 0.65% (VDD) and 0.63%
-(VSS) from its M9 pins, 0.90% with the partition's own drop (``make ir-top``, both kits).
+top's vias onto its straps, an equal share at each, the top drops 0.66% (VDD) and 0.54%
+(VSS) from its M9 pins, 0.91% with the partition's own drop (``make ir-top``, both kits).
 
 
 Views and timing

@@ -117,7 +117,7 @@ ir-top:
 	@mkdir -p $(IR_TOP_DIR)
 	@power=$$(python3 scripts/report_figure.py $(IR_PARTITION_REPORT) power_mw) && \
 	IR_DEF=$(IR_TOP_DEF) IR_BLOCK_LEF=$(IR_TOP_LEF) IR_SINK_LEF=$(IR_TOP_DIR)/sinks.lef IR_PARTITION_MW=$$power \
-	  openroad -no_splash -threads $(THREADS) -exit scripts/ir_top.tcl > $(IR_TOP_DIR)/ir.log 2>&1 \
+	  $(PNR) scripts/ir_top.tcl > $(IR_TOP_DIR)/ir.log 2>&1 \
 	  || { tail -5 $(IR_TOP_DIR)/ir.log; exit 1; }
 	@block=$$(python3 scripts/report_figure.py $(IR_PARTITION_REPORT) ir_drop_pct) && \
 	awk -v block=$$block '/^Net +:/ { net = $$3 } \

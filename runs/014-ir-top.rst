@@ -32,13 +32,17 @@ extraction rules, and the sources are the top's M9 supply pins. The check fails 
 ==================  ===========  ===========  ========================================
 kit                 VDD          VSS          with the partition's own drop
 ==================  ===========  ===========  ========================================
-installed           0.65%        0.63%        0.90% and 0.88% (partition 0.25%)
-updated             0.65%        0.63%        0.89% and 0.87% (partition 0.24%)
+installed           0.66%        0.54%        0.91% and 0.79% (partition 0.25%)
+updated             0.66%        0.54%        0.90% and 0.78% (partition 0.24%)
 ==================  ===========  ===========  ========================================
 
-Total power in the stand-in is 334 mW against sign-off's 337 mW for the whole top.
-Given a partition report with three times the power, the check read 1.96% and 1.88% and
-failed, as it should.
+The check runs in the router, whose solver takes about 5 seconds a rail. The first version
+of the script ran in OpenROAD, whose solver took about 4 minutes a rail, and read 0.65%
+(VDD) and 0.63% (VSS) on the same inputs of both kits. The two solvers differ by 0.09
+points on VSS, and the router warns that it guesses the resistance of V9 and the pad
+layer, which lie above the M9 sources. Total power in the stand-in is 334 mW against
+sign-off's 337 mW for the whole top. Given a partition report with three times the power,
+the check read 1.99% and 1.62% and failed, as it should.
 
 An equal share at each via is an assumption: it holds for a partition whose cells and
 SRAMs draw evenly over its area. The check does not judge current density, and it does

@@ -88,7 +88,7 @@ foreach rail {VDD VSS} {
       $sink setLocation [expr {$x - 144}] [expr {$y - 144}]
       $sink setPlacementStatus FIRM
       [$sink findITerm $rail] connect $net
-      psm::set_inst_power $sink [sta::cmd_scene] $watts
+      set_pdnsim_inst_power -inst [$sink getName] -power $watts
     }
     puts "ir: $rail $name [llength $points] landings, [format %.3f [expr {1e6 * $watts}]] uW each"
   }
