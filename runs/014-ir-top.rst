@@ -14,8 +14,10 @@ A partition's straps are 0.288 um wide, about 1.3 ohm per um, and under u_part4 
 nearest of the top's straps with a source above it lies 7 um from the centre, so most of
 the 21 mV that the check reads is drop along the partition's own M6. In the partition the
 current leaves the straps at every crossing with its M5 grid, all over its area, and its
-own run reads 0.25% for that. The item stays open with a reason that starts with
-'tool:' (signoff/pending).
+own run reads 0.25% for that. Even u_part6, whose centre lies 0.5 um from one of the top's
+M7 straps with an M9 source above it, reads 0.6886 V (1.6%) in that model, so moving the
+top's straps over the partition centres would not bring the check under 1.5%. The item
+stays open with a reason that starts with 'tool:' (signoff/pending).
 
 The stand-in
 ------------

@@ -25,4 +25,8 @@ run                                    stage       WNS         TNS       hold   
 Runs 010 to 013 took the RTL at the freeze commit; 012 and 013 are the frozen databases,
 built by the flow at commit ``07481be``, and their kit-update ECO. Their slack is
 sign-off's, but the ECO stage's own extracted figure for 011;
-``runs/signoff.csv`` holds the recorded sign-off figures.
+``runs/signoff.csv`` holds the recorded sign-off figures. The release build of commit
+``6e58d61`` rebuilt the frozen databases exactly from a clean checkout, and its sign-off
+runs recorded the same figures (record "Release build from a clean checkout"). The record
+"The top's IR drop with the partitions' current" covers the stand-in for the top's open
+IR item.
