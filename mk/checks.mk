@@ -75,13 +75,54 @@ xcheck-netlist:
 # Layout targets
 # Reads each level's sign-off report (build/signoff/NAME/report.json unless given in
 # TARGETS_ARGS, for example --top-report PATH) with the final netlists, the top's DEF and
-# the partition's LEF. A missing report, file or figure fails.
+# the partition's LEF. A missing report, file or figure fails. A miss passes as open only
+# while signoff/pending lists the key printed beside it, and a row there under which
+# nothing misses fails. The IR sum with sign-off's figure at the top is also open while
+# sign-off's ir check of that run has a tool row.
 TARGETS_ARGS ?=
 
 targets:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_targets.py $(TARGETS_ARGS) > $(CHECKS_DIR)/targets.rpt; \
 	  status=$$?; cat $(CHECKS_DIR)/targets.rpt; exit $$status
+
+# Cases of the layout targets and the what-if timing
+# Each folder under tests/cases holds small inputs and a list of cases. A case names a
+# pending list, the exit status that the check must give with it and a line it must print.
+CASES_DIR = $(CHECKS_DIR)/cases
+TARGETS_CASES = tests/cases/targets
+TARGETS_CASE_ARGS = --partition-report $(TARGETS_CASES)/partition.json --top-report $(TARGETS_CASES)/top.json \
+  --partition-netlist $(TARGETS_CASES)/netlist.v --top-netlist $(TARGETS_CASES)/netlist.v \
+  --top-def $(TARGETS_CASES)/top.def --partition-lef $(TARGETS_CASES)/partition.lef \
+  --partition-setup $(TARGETS_CASES)/setup.tcl --top-setup $(TARGETS_CASES)/setup.tcl \
+  --top-ir-log $(TARGETS_CASES)/ir.log
+WHATIF_CASES = tests/cases/what-if
+WHATIF_CASE_ARGS = --partition $(WHATIF_CASES)/partition.rpt --top $(WHATIF_CASES)/top.rpt \
+  --flat $(WHATIF_CASES)/flat.rpt
+
+# $(call check_cases,FOLDER,COMMAND)
+define check_cases
+@mkdir -p $(CASES_DIR)
+@status=0; \
+while read pending code expect; do \
+  case "$$pending" in ''|\#*) continue ;; esac; \
+  log=$(CASES_DIR)/$(notdir $(1))-$$pending.log; \
+  $(2) --pending $(1)/$$pending.pending > $$log 2>&1; rc=$$?; \
+  if [ $$rc = $$code ] && grep -qF "$$expect" $$log; then \
+    echo "as expected, $(notdir $(1)) $$pending: exit $$rc, $$expect"; \
+  else \
+    echo "WRONG, $(notdir $(1)) $$pending: exit $$rc where $$code and '$$expect' were expected (see $$log)"; \
+    status=1; \
+  fi; \
+done < $(1)/cases; exit $$status
+endef
+
+.PHONY: test-targets test-what-if
+test-targets:
+	$(call check_cases,$(TARGETS_CASES),python3 scripts/check_targets.py $(TARGETS_CASE_ARGS))
+
+test-what-if:
+	$(call check_cases,$(WHATIF_CASES),python3 scripts/check_what_if.py $(WHATIF_CASE_ARGS))
 
 # Write and read latency
 # The testbench reaches into the design for the round register and the SRAM ports.

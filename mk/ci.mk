@@ -2,15 +2,16 @@
 #
 # The function checks of both levels with mutants and coverage, the reference model,
 # the partition from synthesis through global placement with its floorplan check and
-# equivalence, the constraints of both levels held to their limits before routing, and
-# the updated kit derived and tested against the installed one.
+# equivalence, the constraints of both levels held to their limits before routing, the
+# updated kit derived and tested against the installed one, and the cases of the layout
+# targets and the what-if timing.
 
 CI_DIR = $(BUILD)/ci
 CI_PART_PLACED = $(BUILD)/wcb_partition/place
 
-.PHONY: ci ci-model ci-function ci-place ci-floorplan ci-equiv ci-early ci-kit
+.PHONY: ci ci-model ci-function ci-place ci-floorplan ci-equiv ci-early ci-kit ci-checks
 
-ci: ci-model ci-function ci-place ci-floorplan ci-equiv ci-early ci-kit
+ci: ci-model ci-function ci-place ci-floorplan ci-equiv ci-early ci-kit ci-checks
 	@echo "ci: every step passed"
 
 ci-model:
@@ -33,3 +34,5 @@ ci-early: place-partition synth-top
 	signoff run signoff/wcb_top.toml --early $(BUILD)/wcb_top/synth/synth.v --out $(CI_DIR)/early-top
 
 ci-kit: test-kit
+
+ci-checks: test-targets test-what-if

@@ -90,7 +90,8 @@ flat-timing:
 
 # What-if timing with M2 to M4 capacitance raised by 10%, as the kit update will have it,
 # on the installed kit's cells: each level extracted with the updated rules and timed
-# alone at its repair corners, then flat in func mode at SS and FF.
+# alone at its repair corners, then flat in func mode at SS and FF. Every slack must be
+# above 0, or listed in signoff/pending under the key printed beside it.
 WHATIF_DIR = $(PNR_BUILD)/what_if
 WHATIF_RULES = $(KIT_UPDATE_DIR)/rcx_patterns.rules
 
@@ -111,5 +112,5 @@ what-if: kit-update
 	    $(PNR) -log $(WHATIF_DIR)/flat_func_$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1 \
 	    || { tail -5 $(WHATIF_DIR)/flat_func_$$corner.log; exit 1; }; \
 	done
-	@cat $(WHATIF_DIR)/wcb_partition.rpt $(WHATIF_DIR)/wcb_top.rpt
-	@grep -H "^setup\|^hold" $(WHATIF_DIR)/flat_func_*.rpt
+	python3 scripts/check_what_if.py --partition $(WHATIF_DIR)/wcb_partition.rpt --top $(WHATIF_DIR)/wcb_top.rpt \
+	  --flat $(foreach corner,$(FLAT_CORNERS),$(WHATIF_DIR)/flat_func_$(corner).rpt)

@@ -14,30 +14,34 @@ SIGNOFF_ARGS ?=
 # own checks of the installed kit run beside the updated kit's ECO and sign-off
 SUBMAKE = $(MAKE) --no-print-directory -j1
 
-.PHONY: signoff signoff-partition signoff-top signoff-checks handoff
+.PHONY: signoff signoff-views signoff-partition signoff-top signoff-checks handoff
 .PHONY: signoff-partition-kit signoff-top-kit signoff-checks-kit
 
 signoff: signoff-partition signoff-top signoff-partition-kit signoff-top-kit signoff-checks \
   signoff-checks-kit
+
+# Both kits' layouts and views come first. A recorded sign-off rewrites runs/signoff.csv,
+# and the manifests must name the commit with nothing changed, so make handoff runs
+# before any sign-off. The updated kit's ECO reads only the frozen databases, whose
+# checksums it compares with the committed ones.
+signoff-views: kit-update
 	$(SUBMAKE) handoff
 
-signoff-partition: final-partition abstract-partition
+signoff-partition: signoff-views
 	signoff run signoff/wcb_partition.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_partition
 
-signoff-top: signoff-partition eco-top
+signoff-top: signoff-partition
 	signoff run signoff/wcb_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_top
 
 signoff-checks: signoff-top
 	$(SUBMAKE) scan-partition scan-top xcheck write-latency flat-timing ir-top targets what-if equiv-top
 
-# The updated kit: each level's ECO on its frozen database, which the ECO stage compares
-# with the committed checksums, then the sign-off configurations of the updated kit
-signoff-partition-kit: signoff-top kit-update
-	$(SUBMAKE) kit-eco-partition kit-abstract-partition
+# The updated kit's sign-off configurations. Two sign-off runs of the top do not fit in
+# memory side by side, so the updated kit's top waits for the installed kit's.
+signoff-partition-kit: signoff-partition
 	signoff run signoff/wcb_partition_kit.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_partition_kit
 
-signoff-top-kit: signoff-partition-kit
-	$(SUBMAKE) kit-eco-top
+signoff-top-kit: signoff-partition-kit signoff-top
 	signoff run signoff/wcb_top_kit.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_top_kit
 
 KIT_P = $(P)/kit_eco/kit_eco

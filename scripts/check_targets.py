@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Targets of both levels that sign-off does not measure, from its reports and the layout files."""
+"""Layout targets of both levels that sign-off does not measure; signoff/pending holds a miss open as targets.LEVEL.TARGET."""
 
 import argparse
 import json
 import re
 import subprocess
 import sys
+
+from pending import Pending
 
 SLVT_LIMIT_PCT = 28.0
 ASPECT = 2.0
@@ -18,29 +20,41 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*_ASAP7_75t_(R|L|SL|SRAM))\s+\S")
 
 
 class Checks:
-    def __init__(self):
-        self.rows, self.failed = [], 0
+    HEADER = ("level", "target", "measured", "limit", "result")
 
-    def add(self, level, target, measured, limit, passed):
-        self.rows.append((level, target, measured, limit, "pass" if passed else "FAIL"))
-        self.failed += not passed
+    def __init__(self, pending):
+        self.pending = pending
+        self.rows, self.failed, self.open = [], 0, 0
 
-    def missing(self, level, target, why):
-        self.add(level, target, f"missing: {why}", "", False)
+    def add(self, level, target, name, measured, limit, passed, tool_row=None):
+        key = f"targets.{level}.{name}"
+        if passed:
+            result = "pass"
+        elif (row := self.pending.listed(key, tool_row)):
+            result = f"open {row}"
+            self.open += 1
+        else:
+            result = f"FAIL {key}"
+            self.failed += 1
+        self.rows.append((level, target, measured, limit, result))
+
+    def missing(self, level, target, name, why):
+        self.pending.listed(f"targets.{level}.{name}")
+        self.rows.append((level, target, f"missing: {why}", "", "FAIL"))
+        self.failed += 1
 
     def show(self):
-        widths = [max(len(str(row[column])) for row in self.rows + [("level", "target", "measured", "limit", "result")])
-                  for column in range(5)]
-        for row in [("level", "target", "measured", "limit", "result")] + self.rows:
+        widths = [max(len(str(row[column])) for row in self.rows + [self.HEADER]) for column in range(5)]
+        for row in [self.HEADER] + self.rows:
             print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
 
 
 def figures(path):
     with open(path) as report:
         data = json.load(report)
-    if "figures" not in data:
-        raise ValueError("it has no figures")
-    return data["figures"]
+    if "figures" not in data or "name" not in data:
+        raise ValueError("it has no figures or no name")
+    return data["name"], data["figures"]
 
 
 def figure(values, name):
@@ -122,38 +136,44 @@ def main():
     parser.add_argument("--top-setup", default="flow/wcb_top/setup.tcl")
     parser.add_argument("--top-ir-log", default="build/checks/ir-top/ir.log",
                         help="log of make ir-top, whose drop stands in for the top's sign-off figure")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
-    checks = Checks()
+    try:
+        pending = Pending(args.pending, "targets.")
+    except (OSError, ValueError) as error:
+        print(f"targets: FAIL, cannot read the pending list: {error}")
+        sys.exit(1)
+    checks = Checks(pending)
     levels = {"partition": (args.partition_report, args.partition_netlist, "wcb_partition", args.partition_setup),
               "top": (args.top_report, args.top_netlist, "wcb_top", args.top_setup)}
 
     # Reports
-    reports = {}
+    reports, names = {}, {}
     for level, (report, _, _, _) in levels.items():
         try:
-            reports[level] = figures(report)
+            names[level], reports[level] = figures(report)
         except (OSError, ValueError) as error:
             reports[level] = None
-            checks.missing(level, "sign-off report", f"{report}: {error}")
+            checks.missing(level, "sign-off report", "report", f"{report}: {error}")
 
     # SLVT share
     for level, (_, netlist, module, _) in levels.items():
         try:
             share, cells = slvt_share(netlist, module)
-            checks.add(level, "SLVT share of cells", f"{share:.1f}% of {cells}", f"<= {SLVT_LIMIT_PCT:.0f}%",
-                       share <= SLVT_LIMIT_PCT)
+            checks.add(level, "SLVT share of cells", "slvt_share", f"{share:.1f}% of {cells}",
+                       f"<= {SLVT_LIMIT_PCT:.0f}%", share <= SLVT_LIMIT_PCT)
         except (OSError, ValueError) as error:
-            checks.missing(level, "SLVT share of cells", f"{netlist}: {error}")
+            checks.missing(level, "SLVT share of cells", "slvt_share", f"{netlist}: {error}")
 
     # Outlines
     for level, values in reports.items():
         try:
             width, height = figure(values or {}, "die_width_um"), figure(values or {}, "die_height_um")
             error_pct = 100.0 * abs(width / height - ASPECT) / ASPECT
-            checks.add(level, "outline width:height", f"{width:.2f} x {height:.2f} um = {width / height:.3f}",
+            checks.add(level, "outline width:height", "outline", f"{width:.2f} x {height:.2f} um = {width / height:.3f}",
                        f"2:1 within {ASPECT_TOLERANCE_PCT:.0f}%", error_pct <= ASPECT_TOLERANCE_PCT)
         except KeyError as error:
-            checks.missing(level, "outline width:height", f"figure {error}")
+            checks.missing(level, "outline width:height", "outline", f"figure {error}")
 
     # Channels between partitions
     try:
@@ -162,24 +182,25 @@ def main():
         if not gaps:
             raise ValueError("no two partitions side by side")
         widest = max(gaps)
-        checks.add("top", "channel between partitions",
+        checks.add("top", "channel between partitions", "channels",
                    f"{min(gaps)[0]:.3f} to {widest[0]:.3f} um ({len(gaps)} channels, widest {widest[1]})",
                    f"<= {CHANNEL_LIMIT_UM:.0f} um", widest[0] <= CHANNEL_LIMIT_UM and min(gaps)[0] >= 0)
     except (OSError, ValueError, KeyError) as error:
-        checks.missing("top", "channel between partitions", str(error))
+        checks.missing("top", "channel between partitions", "channels", str(error))
 
     # Utilization
     try:
         start = float(setting(args.partition_setup, "core_utilization"))
-        checks.add("partition", "starting utilization", f"{100 * start:.0f}% (layout setting)",
+        checks.add("partition", "starting utilization", "start_utilization", f"{100 * start:.0f}% (layout setting)",
                    f"{100 * START_UTILIZATION:.0f}%", abs(start - START_UTILIZATION) < 1e-6)
     except (KeyError, ValueError) as error:
-        checks.missing("partition", "starting utilization", str(error))
+        checks.missing("partition", "starting utilization", "start_utilization", str(error))
     for level, values in reports.items():
         try:
-            checks.add(level, "final utilization", f"{figure(values or {}, 'utilisation_pct'):.1f}%", "reported", True)
+            checks.add(level, "final utilization", "final_utilization",
+                       f"{figure(values or {}, 'utilisation_pct'):.1f}%", "reported", True)
         except KeyError as error:
-            checks.missing(level, "final utilization", f"figure {error}")
+            checks.missing(level, "final utilization", "final_utilization", f"figure {error}")
 
     # Static IR drop of both levels added per rail
     drops = {}
@@ -191,16 +212,20 @@ def main():
             rails = {"worst rail": float(values["ir_drop_pct"])}
         drops[level] = rails
         if not rails:
-            checks.missing(level, "static IR drop", "figure ir_drop_pct")
+            checks.missing(level, "static IR drop", "ir", "figure ir_drop_pct")
+
+    # A miss of this sum is open while sign-off's ir check at the top has a tool row, because
+    # that figure is then known to be wrong. The stand-in's sum below is judged in its place.
+    tool_row = pending.tool_row(names.get("top", ""), "ir")
     if drops["partition"] and drops["top"]:
         for rail in sorted(set(drops["partition"]) | set(drops["top"])):
             part = drops["partition"].get(rail, drops["partition"].get("worst rail"))
             top = drops["top"].get(rail, drops["top"].get("worst rail"))
             if part is None or top is None:
-                checks.missing("both", f"static IR drop, {rail}", "one level has no figure for this rail")
+                checks.missing("both", f"static IR drop, {rail}", "ir_sum", "one level has no figure for this rail")
                 continue
-            checks.add("both", f"static IR drop, {rail}", f"{part:.2f}% + {top:.2f}% = {part + top:.2f}%",
-                       f"<= {IR_DROP_LIMIT_PCT:.0f}%", part + top <= IR_DROP_LIMIT_PCT)
+            checks.add("both", f"static IR drop, {rail}", "ir_sum", f"{part:.2f}% + {top:.2f}% = {part + top:.2f}%",
+                       f"<= {IR_DROP_LIMIT_PCT:.0f}%", part + top <= IR_DROP_LIMIT_PCT, tool_row)
 
     # The top's drop from make ir-top, with the partitions' current at the top's vias onto their straps
     try:
@@ -212,14 +237,17 @@ def main():
         part = (drops.get("partition") or {}).get("worst rail")
         for rail, value in sorted(own.items()):
             top = float(value)
-            checks.add("top", f"static IR drop, {rail} (own stand-in)", f"{top:.2f}%", "<= 1.5%", top <= 1.5)
+            checks.add("top", f"static IR drop, {rail} (own stand-in)", "ir_stand_in", f"{top:.2f}%", "<= 1.5%",
+                       top <= 1.5)
             if part is None:
-                checks.missing("both", f"static IR drop, {rail} (own stand-in)", "the partition has no figure")
+                checks.missing("both", f"static IR drop, {rail} (own stand-in)", "ir_stand_in_sum",
+                               "the partition has no figure")
             else:
-                checks.add("both", f"static IR drop, {rail} (own stand-in)", f"{part:.2f}% + {top:.2f}% = {part + top:.2f}%",
-                           f"<= {IR_DROP_LIMIT_PCT:.0f}%", part + top <= IR_DROP_LIMIT_PCT)
+                checks.add("both", f"static IR drop, {rail} (own stand-in)", "ir_stand_in_sum",
+                           f"{part:.2f}% + {top:.2f}% = {part + top:.2f}%", f"<= {IR_DROP_LIMIT_PCT:.0f}%",
+                           part + top <= IR_DROP_LIMIT_PCT)
     except (OSError, ValueError) as error:
-        checks.missing("top", "static IR drop (own stand-in)", str(error))
+        checks.missing("top", "static IR drop (own stand-in)", "ir_stand_in", str(error))
 
     # Clock skew and insertion delay
     for level, values in reports.items():
@@ -227,21 +255,31 @@ def main():
         try:
             skew = figure(values or {}, "clock_skew_ns")
             limit_ps = float(setting(setup, "cts_max_skew"))
-            checks.add(level, "clock skew", f"{1000 * skew:.1f} ps", f"<= {limit_ps:.0f} ps (layout setting)",
-                       1000 * skew <= limit_ps)
+            checks.add(level, "clock skew", "clock_skew", f"{1000 * skew:.1f} ps",
+                       f"<= {limit_ps:.0f} ps (layout setting)", 1000 * skew <= limit_ps)
         except KeyError as error:
-            checks.missing(level, "clock skew", f"{error}")
+            checks.missing(level, "clock skew", "clock_skew", f"{error}")
         try:
             latency = figure(values or {}, "clock_latency_ns")
-            checks.add(level, "clock insertion delay", f"{1000 * latency:.1f} ps", "reported", True)
+            checks.add(level, "clock insertion delay", "clock_latency", f"{1000 * latency:.1f} ps", "reported", True)
         except KeyError as error:
-            checks.missing(level, "clock insertion delay", f"figure {error}")
+            checks.missing(level, "clock insertion delay", "clock_latency", f"figure {error}")
 
     checks.show()
-    if checks.failed:
-        print(f"targets: FAIL ({checks.failed} of {len(checks.rows)})")
+
+    # Rows that hold nothing open
+    stale = pending.stale()
+    for key in stale:
+        print(f"targets: {args.pending} lists {key}, but nothing under it misses; remove the row")
+
+    failed = checks.failed + len(stale)
+    if failed:
+        print(f"targets: FAIL ({failed} failed, {checks.open} open, of {len(checks.rows)})")
         sys.exit(1)
-    print(f"targets: PASS ({len(checks.rows)})")
+    if checks.open:
+        print(f"targets: OPEN ({checks.open} of {len(checks.rows)} open, listed in {args.pending})")
+    else:
+        print(f"targets: PASS ({len(checks.rows)})")
 
 
 if __name__ == "__main__":

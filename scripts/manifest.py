@@ -12,8 +12,11 @@ def commit():
     head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
     if head.returncode != 0:
         sys.exit("manifest: not in a git checkout, so the views have no commit")
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
-    return head.stdout.strip() + (" with uncommitted changes" if dirty.stdout.strip() else "")
+    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    if status.returncode != 0:
+        sys.exit(f"manifest: git status failed: {status.stderr.strip()}")
+    changed = [line[3:] for line in status.stdout.splitlines()]
+    return head.stdout.strip() + (f" with uncommitted changes to {', '.join(changed)}" if changed else "")
 
 
 def main():

@@ -1,0 +1,2 @@
+set core_utilization 0.48
+set cts_max_skew 30
