@@ -11,6 +11,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach strap $grid_straps {
   lassign $strap layer width pitch offset
+  if {$offset eq "blocks"} {
+    # above the hardened blocks' supply straps, VDD first, as the floorplan found them
+    set core_y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+    set offset [expr {$block_strap_phase - $core_y}]
+    set offset [expr {$offset - floor($offset / $pitch) * $pitch}]
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -starts_with POWER
+    continue
+  }
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
@@ -43,10 +51,27 @@ if {[llength $sram_masters] > 0} {
 # Hardened partitions: their M6 straps are pins, which the top's M7 straps cross. The
 # core's M5 and M6 straps stop a halo short of a partition, because a strap end within a
 # spacing of the partition's M6 obstruction breaks the rule and the router cannot mend it.
+# A partition's current enters the grid along the centre column of its straps, so its M7
+# straps are laid from its own outline: VDD over the centre column, VSS one strap's
+# spacing to each side of it, and both rails on the core's pitch from there.
 if {[llength $block_masters] > 0} {
   define_pdn_grid -name partition -macro -cells $block_masters -voltage_domains CORE \
     -halo [lrepeat 4 $block_grid_halo]
+  set strap [lsearch -inline -index 0 $grid_straps $block_strap_layer]
+  lassign $strap layer width pitch
+  set master [[ord::get_db] findMaster [lindex $block_masters 0]]
+  set track_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  set centre [expr {round([ord::dbu_to_microns [$master getWidth]] / 2 / $track_pitch) * $track_pitch}]
+  foreach net {VDD VSS} shift [list 0 [expr {$pitch / 2}]] {
+    set offset [expr {$centre + $shift - floor(($centre + $shift) / $pitch) * $pitch}]
+    add_pdn_stripe -grid partition -layer $layer -width $width -pitch $pitch -offset $offset -nets $net
+  }
+  foreach side {-1 1} {
+    add_pdn_stripe -grid partition -layer $layer -width $width -pitch $pitch -nets VSS \
+      -offset [expr {$centre + $side * $block_strap_flank}]
+  }
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch [dict get $grid_cut_pitch M6-M7]
+  add_pdn_connect -grid partition -layers {M7 M8}
 }
 
 pdngen

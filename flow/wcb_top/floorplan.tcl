@@ -29,8 +29,35 @@ if {[llength $parts] != 2 * $blocks_per_row} { error "expected [expr {2 * $block
 set part_width [ord::dbu_to_microns [[[lindex $parts 0] getMaster] getWidth]]
 set part_height [ord::dbu_to_microns [[[lindex $parts 0] getMaster] getHeight]]
 lassign $block_side_track pitch offset
-set north_y [snap [expr {$die_height - $block_edge - $part_height}] $pitch]
 set south_y [expr {ceil(($block_edge + $part_height - 2 * $offset) / $pitch - 1e-6) * $pitch - $part_height + 2 * $offset}]
+
+# The top's M8 straps run straight above the partitions' M6 supply straps of the same
+# rail, in one pattern over both rows, so that a partition's current rises through stacked
+# vias. The upper row is therefore set down from the edge to where its VDD straps fall
+# within a quarter track of the mirrored lower row's.
+set vdd_straps {}
+foreach mterm [[[lindex $parts 0] getMaster] getMTerms] {
+  if {[$mterm getName] ne "VDD"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne $block_supply_layer} continue
+      lappend vdd_straps [expr {[ord::dbu_to_microns [expr {[$box yMin] + [$box yMax]}]] / 2}]
+    }
+  }
+}
+set vdd_straps [lsort -real $vdd_straps]
+set block_strap_pitch [expr {[lindex $vdd_straps 1] - [lindex $vdd_straps 0]}]
+proc strap_phase {y} { expr {$y - floor($y / $::block_strap_pitch) * $::block_strap_pitch} }
+set block_strap_phase [strap_phase [expr {$south_y + $part_height - [lindex $vdd_straps end]}]]
+set north_y [snap [expr {$die_height - $block_edge - $part_height}] $pitch]
+for {set step 0} {$step <= $block_strap_pitch / $pitch} {incr step} {
+  set miss [expr {abs([strap_phase [expr {$north_y + [lindex $vdd_straps 0] - $block_strap_phase + $block_strap_pitch / 2}]] - $block_strap_pitch / 2)}]
+  if {$miss <= $pitch / 2 + 1e-6} break
+  set north_y [expr {$north_y - $pitch}]
+}
+if {$miss > $pitch / 2 + 1e-6} { error "no place for the upper row with its straps on the lower row's" }
+puts [format "floorplan: VDD straps of both rows at %.3f um modulo %.2f um, upper row %.3f um off" \
+  $block_strap_phase $block_strap_pitch $miss]
 set index 0
 foreach part $parts {
   set column [expr {$index % $blocks_per_row}]

@@ -38,11 +38,14 @@ set grid_straps {
   {M5 0.12 2.16 1.08}
   {M6 0.288 4.32 2.16}
   {M7 0.544 10.8 5.4}
-  {M8 1.6 21.6 10.8}
+  {M8 1.152 4.32 blocks}
   {M9 1.6 21.6 10.8}
 }
 set grid_cut_pitch {M2-M5 {} M5-M6 {} M6-M7 0.078 M7-M8 {} M8-M9 0.114}
 set block_grid_halo 0.5
+set block_supply_layer M6
+set block_strap_layer M7
+set block_strap_flank 0.704
 
 # scan: core chain k runs from scan_in[k] through partition k's four chains, as the RTL
 # wires them, and then through the top's own segment k to scan_out[k]. The partitions'
