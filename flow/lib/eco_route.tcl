@@ -127,3 +127,11 @@ proc recover_slvt {min_slack margin} {
   }
   puts "eco: $taken_back of them taken back to SLVT to keep $margin ps"
 }
+
+# Hold budget of input ports against the clock's mean arrival, less extra ps
+proc input_hold_budget {patterns extra} {
+  set ports [get_ports $patterns]
+  if {![llength $ports]} { error "input_hold_budget: no port matches $patterns" }
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$extra}] $ports
+  puts "eco: [llength $ports] inputs held [expr {$extra}] ps inside their hold budget"
+}

@@ -12,9 +12,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach strap $grid_straps {
   lassign $strap layer width pitch offset
   if {$offset eq "blocks"} {
-    # above the hardened blocks' supply straps, VDD first, as the floorplan found them
-    set core_y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
-    set offset [expr {$block_strap_phase - $core_y}]
+    # VDD first, above the hardened blocks' VDD straps or over their centre columns, as
+    # the floorplan placed them
+    set core [[ord::get_db_block] getCoreArea]
+    if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+      set offset [expr {$block_strap_phase - [ord::dbu_to_microns [$core yMin]]}]
+    } else {
+      set offset [expr {$block_centre_phase - [ord::dbu_to_microns [$core xMin]]}]
+      set repeats [expr {$column_pitch / $pitch}]
+      if {abs($repeats - round($repeats)) > 1e-6} { error "$layer pitch $pitch does not divide the column pitch" }
+    }
     set offset [expr {$offset - floor($offset / $pitch) * $pitch}]
     add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -starts_with POWER
     continue

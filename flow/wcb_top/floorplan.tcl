@@ -58,10 +58,18 @@ for {set step 0} {$step <= $block_strap_pitch / $pitch} {incr step} {
 if {$miss > $pitch / 2 + 1e-6} { error "no place for the upper row with its straps on the lower row's" }
 puts [format "floorplan: VDD straps of both rows at %.3f um modulo %.2f um, upper row %.3f um off" \
   $block_strap_phase $block_strap_pitch $miss]
+
+# Columns stand on one pitch, centred in the die, so that every partition sees the same
+# M9 pattern, with a VDD strap over its centre column.
+set column_pitch [snap [expr {$part_width + $block_channel}] 1.728]
+set column_x [snap [expr {($die_width - ($blocks_per_row - 1) * $column_pitch - $part_width) / 2}] 1.728]
+set block_centre_phase [expr {$column_x + $part_width / 2}]
+puts [format "floorplan: columns at %.3f um and every %.3f um, channels %.3f um" \
+  $column_x $column_pitch [expr {$column_pitch - $part_width}]]
 set index 0
 foreach part $parts {
   set column [expr {$index % $blocks_per_row}]
-  set x [snap [expr {$block_edge + $column * ($part_width + $block_channel)}] 1.728]
+  set x [expr {$column_x + $column * $column_pitch}]
   if {$index < $blocks_per_row} {
     place_macro -macro_name [$part getName] -location [list $x $north_y] -orientation R0 -exact
   } else {

@@ -33,13 +33,16 @@ set clock_wire_layer M5
 set route_adjustment 0.15
 
 # power grid: M8 and M9 carry the mesh from the bumps, M7 crosses the partitions
+# M8 and M9 carry no signals, so they are as dense as the wide-metal spacing of 1 um
+# allows. M8 pairs follow the partitions' 4.32 um supply straps, and 32 M9 pairs fit one
+# partition column pitch of 153.792 um. "blocks" takes the offset from the partitions.
 set grid_pin_layers {M9}
 set grid_straps {
   {M5 0.12 2.16 1.08}
   {M6 0.288 4.32 2.16}
   {M7 0.544 10.8 5.4}
   {M8 1.152 4.32 blocks}
-  {M9 1.6 21.6 10.8}
+  {M9 1.402 4.806 blocks}
 }
 set grid_cut_pitch {M2-M5 {} M5-M6 {} M6-M7 0.078 M7-M8 {} M8-M9 0.114}
 set block_grid_halo 0.5
@@ -80,6 +83,11 @@ lappend kit_dont_use HB*_ASAP7_75t_*
 
 # ECO on the routed top: sign-off extracts afresh and reads a few ps apart from the router
 set eco_setup_margin 10
+
+# Flat timing counts the port budgets from the mean clock arrival over the partitions'
+# registers as well, which at FF lies about 17 ps ahead of the top's own. The ECO's hold
+# repair therefore pads the core inputs with 20 ps more than the top alone asks for.
+set eco_input_hold {{st_valid st_active* st_data* st_mask* st_addr* rd_req_*} 20}
 
 # The repair on global routes saw the round bus up to 300 ps late and took the SLVT share
 # from 7.5% to 26.4% of all cells (28.8% of the logic cells), most of it on paths that
