@@ -307,3 +307,82 @@ specification.
        old value. It also checks that entries 0 and 12 of banks 4 and 11
        are not written before their idle time.
      - partial_rmw, sign-off mutants (20 of 20 control mutants of the top)
+   * - R4-1
+     - The top's IR item stood under a 'tool:' row with no attempt on the
+       grid behind it. Sign-off joins a partition's current at the centre
+       of each M6 strap, where the old grid had no strap above it: 7 um of
+       0.288 um M6 to the nearest M7 strap under ``u_part4``, then 21.6 um
+       M8 and M9 pitches.
+     - high
+     - The top's grid is laid out for that current. M7 over each partition
+       comes from its outline (VDD over the centre column, VSS 0.704 um to
+       each side), M8 runs above every M6 strap of the same rail, M9 is as
+       dense as its spacing allows, and the partition columns stand on one
+       pitch so that a VDD M9 strap is over every centre column. Sign-off
+       reads 0.21% and 0.41%, and the tool rows are gone.
+     - sign-off ir on attempts A and B (run record "The top's grid over the
+       partitions"), both kits in the release build
+   * - R4-2
+     - A 'tool:' row was taken to hold the release back.
+     - medium
+     - A release is cut with such a row listed and its ``--release``
+       verdict recorded beside it. The release build now runs every
+       sign-off with ``--release``.
+     - release record
+   * - R4-3
+     - ``make signoff`` stopped at ``make targets`` unless run with ``-k``,
+       because listed misses failed.
+     - medium
+     - ``make targets`` and ``make what-if`` print a miss listed in
+       signoff/pending under a project key as open, and fail on an
+       unlisted miss and on a listed key with nothing under it.
+     - make test-targets and make test-what-if in CI, each seen to fail
+   * - R4-4
+     - Clock skew read 34.2 ps in the partition and 39.5 ps at the top
+       against the tree builder's aims of 25 and 30 ps, with no cause given.
+     - low
+     - Causes read from the trees. In the partition three BUFx4 leaves also
+       feed the SRAM clock buffers (14.5 ps without them, 19.0 ps with a
+       BUFx12f on each feed in a what-if). At the top, routing on M6 and M7
+       sped up the far branches after the tree met its aim. Both stay
+       listed; the partition's fix waits for its next rebuild.
+     - make targets, run record "The top's grid over the partitions"
+   * - R4-5
+     - The release's hand-off manifests named a commit "with uncommitted
+       changes", because a recorded sign-off rewrote runs/signoff.csv
+       before make handoff ran.
+     - low
+     - make signoff gathers both kits' views before any sign-off run, and
+       a manifest names each changed file.
+     - release record
+   * - R4-6
+     - The top's branch coverage missed the saturation of the 32-bit error
+       counts.
+     - low
+     - count_saturation preloads both counts in a bench build of its own,
+       since the ring cannot write them, and counts up to 2^32-1 and past.
+     - sign-off coverage (202 of 202 branches, 99.0% by the main bench
+       alone)
+   * - R4-7
+     - The top's placed cells (151,985) stood against 39,039 synthesized
+       with no account of the difference.
+     - low
+     - ``scripts/cell_kinds.py`` counts them by kind. Round-bus repeaters
+       (42,062), other repeaters (35,106), hold buffers (27,052) and
+       read-return repeaters (15,091) make most of the frozen top's 161,639.
+     - run record "The top's grid over the partitions"
+   * - R4-8
+     - The what-if timing at 10% more M2 to M4 capacitance read -0.4 ps
+       flat, and the new top had not been timed so.
+     - low
+     - Timed again on the new top: -10.8 ps alone and -11.2 ps flat on the
+       round bus to ``u_part0``, listed; the kit-update ECO reads +11.7 ps.
+     - make what-if
+   * - R4-9
+     - With the new top, flat hold at FF failed by 7.1 ps on the store and
+       read inputs, whose budgets count from the mean arrival over the
+       partitions' registers too.
+     - medium
+     - The ECO's hold repair pads the core inputs by 20 ps more than the
+       top alone asks for: +10.0 ps flat.
+     - make flat-timing on both kits

@@ -331,9 +331,9 @@ partition  M5      vertical    0.12        2.16        straps, also over the SRA
 partition  M6      horizontal  0.288       4.32        straps, the partition's supply pins
 top        M5      vertical    0.12        2.16        spine straps
 top        M6      horizontal  0.288       4.32        spine straps
-top        M7      vertical    0.544       10.8        straps across the partitions
-top        M8      horizontal  1.6         21.6        mesh
-top        M9      vertical    1.6         21.6        mesh, the block's supply pins
+top        M7      vertical    0.544       10.8        straps, over a partition from its outline
+top        M8      horizontal  1.152       4.32        mesh, above the partitions' M6 straps
+top        M9      vertical    1.402       4.806       mesh, the block's supply pins
 =========  ======  ==========  ==========  ==========  ======================================
 
 The pitch is that of one net's straps. The static IR-drop limit is 2% of the supply on
@@ -342,12 +342,12 @@ each rail for the block as a whole, measured from the top's M9 pins. The partiti
 partitions' pins and to its own cells. The two levels use the whole 2%, so the top leaves
 none of it to the chip. The share left to the parent is the chip's total budget less 2%,
 and it must cover the whole drop ahead of the top's M9 pins, in the chip's grid, bumps and
-package. The partition measured 0.25% in its sign-off. At the top, sign-off joins each
-partition's power to the grid at the centre of each of its M6 straps, so that the whole
-current crosses the partition's thin straps sideways, and reads 3.0% (VDD) and 3.3% (VSS)
-there, which stays an open item. With each partition's power drawn instead through the
-top's vias onto its straps, an equal share at each, the top drops 0.66% (VDD) and 0.54%
-(VSS) from its M9 pins, 0.91% with the partition's own drop (``make ir-top``, both kits).
+package. The partition measured 0.25% in its sign-off. Sign-off joins each partition's
+power to the top's grid at the centre of each of its M6 straps, and the top's grid carries
+it up from there through stacked vias: the top reads 0.21% (VDD) and 0.41% (VSS) in
+sign-off, 0.45% and 0.66% with the partition's own drop. Over each partition a VDD M7
+strap runs over the centre column with VSS 0.704 um to each side, M8 runs above every M6
+strap of the same rail, and a VDD M9 strap stands over every partition's centre column.
 
 
 Views and timing

@@ -465,7 +465,7 @@ Dimension                                      Derivation
 =============================================  ===============================
 width 640 um                                   8 + 4 x 150 + 3 x 8 + 8
 height 320 um                                  5 + 75 + 160 + 75 + 5
-channels between partitions 8 um               requirement at most 10 um
+channels between partitions 7.452 um           one column pitch of 153.792 um, at most 10 um
 spine 160 um                                   what the 2:1 shape leaves
 =============================================  ===============================
 
@@ -534,10 +534,22 @@ In the partition, M1 and M2 carry the cell rails, M5 straps run vertically
 and M6 straps horizontally across the whole partition, and the M6 straps are
 its supply pins. The macros' own supply is on M4 stripes across their full
 width, which the M5 straps pick up where they cross them. At the top, M8 and
-M9 form the mesh, fed from bump points on M9. Via stacks through M7 land on
-the partitions' M6 pins, and the spine has its own M5 and M6 straps under the
-mesh. Strap pitches are set at the first static IR analysis of each level and
-recorded in runs/.
+M9 form the mesh, fed from bump points on M9, and the spine has its own M5 and
+M6 straps under it.
+
+The top's grid is laid out for the partitions' current, which sign-off joins to
+the grid at the centre of each of a partition's M6 straps. Over each partition
+the M7 straps come from the partition's own outline, with VDD over its centre
+column and VSS 0.704 um to each side. M8 carries no signals, so its straps
+(1.152 um) run straight above every M6 strap of the same rail, 2.16 um apart,
+and the upper row sits 1.2 um lower than the edge margin gives, so that its
+straps line up with the mirrored lower row's. M9 straps are 1.402 um on 4.806
+um a rail, as dense as the 1 um wide-metal spacing allows, and the partition
+columns stand on 153.792 um, 32 M9 pitches, so that a VDD M9 strap stands over
+every partition's centre column. A partition's current then rises through a
+stack of vias where it enters, and sign-off reads 0.21% (VDD) and 0.41% (VSS)
+at the top. The run record "The top's grid over the partitions" gives the
+attempts and their figures.
 
 
 Scan
@@ -582,8 +594,9 @@ A later RTL change needs a reason from a sign-off report, a review case or a fai
 test, and its commit names that reason.
 
 The databases signed off on the installed kit are frozen for the kit update: the
-partition's final stage and the top's ECO stage, as the flow at commit ``07481be``
-builds them from the frozen RTL with 8 threads. ``signoff/frozen/`` holds the checksums
+partition's final stage, as the flow at commit ``07481be`` builds it, and the top's ECO
+stage, as the flow at commit ``c735b81`` builds it with the top's redesigned grid, both
+from the frozen RTL with 8 threads. ``signoff/frozen/`` holds the checksums
 of their DEF and netlist, and the kit-update ECO stops on any difference.
 
 

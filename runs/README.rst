@@ -20,6 +20,8 @@ run                                    stage       WNS         TNS       hold   
 012 top, closure                       sign-off    +13.2       0         +8.9     1,077 (0)        0      195,529
 013 partition, kit update ECO          sign-off    +53.4       0         +10.7    --               0      10,708
 013 top, kit update ECO                sign-off    +15.3       0         +9.7     --               0      195,529
+016 top, grid attempt A               eco         +2.4        0         +10.4    979 (0)          0      195,529
+016 top, grid attempt B                eco         +11.6       0         +10.0    1,154 (0)        0      195,529
 =====================================  ==========  ==========  ========  =======  ===============  =====  ==============
 
 Runs 010 to 013 took the RTL at the freeze commit; 012 and 013 are the frozen databases,
@@ -28,5 +30,7 @@ sign-off's, but the ECO stage's own extracted figure for 011;
 ``runs/signoff.csv`` holds the recorded sign-off figures. The release build of commit
 ``6e58d61`` rebuilt the frozen databases exactly from a clean checkout, and its sign-off
 runs recorded the same figures (record "Release build from a clean checkout"). The record
-"The top's IR drop with the partitions' current" covers the stand-in for the top's open
-IR item.
+"The top's IR drop with the partitions' current" covers the stand-in for the top's former
+IR item, and "The top's grid over the partitions" the two grid attempts (run 016, slack of
+the ECO stage's own extraction), whose second, with the core inputs' hold padding, is the
+frozen top from commit ``c735b81`` on.
