@@ -25,3 +25,15 @@ bench-poppy: $(BENCH_POPPY_DIR)/files.f
 	  echo "$$test: $$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_POPPY_DIR)/$$test.log | tail -1)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The error counts' saturation, with the counters preloaded by the bench. Sign-off cannot
+# run this build, since its mutant runs take a flattened netlist in which the counters
+# have no names.
+.PHONY: bench-saturation
+bench-saturation: $(BENCH_POPPY_DIR)/files.f
+	$(SIM) -f $(BENCH_POPPY_DIR)/files.f --top wcb_tb --seed $(BENCH_POPPY_SEED) --threads 3 \
+	  -D WCB_BENCH_PRELOAD +test=count_saturation +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_POPPY_DIR)/count_saturation.log 2>&1; status=$$?; \
+	  grep -E 'count_saturation|BENCH' $(BENCH_POPPY_DIR)/count_saturation.log; \
+	  test $$status -eq 0 && \
+	  test "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_POPPY_DIR)/count_saturation.log | tail -1)" = "BENCH PASS"
