@@ -3,8 +3,8 @@
 # The function checks of both levels with mutants and coverage, the reference model,
 # the partition from synthesis through global placement with its floorplan check and
 # equivalence, the constraints of both levels held to their limits before routing, the
-# updated kit derived and tested against the installed one, and the cases of the layout
-# targets and the what-if timing.
+# updated kit derived and tested against the installed one, the error counts' saturation
+# with the counters preloaded, and the cases of the layout targets and the what-if timing.
 
 CI_DIR = $(BUILD)/ci
 CI_PART_PLACED = $(BUILD)/wcb_partition/place
@@ -35,4 +35,4 @@ ci-early: place-partition synth-top
 
 ci-kit: test-kit
 
-ci-checks: test-targets test-what-if
+ci-checks: test-targets test-what-if bench-saturation

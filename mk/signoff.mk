@@ -7,7 +7,7 @@
 SIGNOFF_DIR = $(BUILD)/signoff
 HANDOFF_DIR = $(BUILD)/handoff
 
-# A release build passes --record here, and -j for the cores to use
+# A build of record passes --record here, and -j for the cores to use
 SIGNOFF_ARGS ?=
 
 # Steps inside each target run one at a time, so that make -j2 signoff only lets the
@@ -43,6 +43,17 @@ signoff-partition-kit: signoff-partition
 
 signoff-top-kit: signoff-partition-kit signoff-top
 	signoff run signoff/wcb_top_kit.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_top_kit
+
+# Release bars on all four configurations, after make signoff. A release run compares
+# the figures with runs/signoff.csv and cannot record them, so the recorded figures of
+# make signoff are committed first.
+RELEASE_DIR = $(BUILD)/release
+.PHONY: release
+release:
+	signoff run signoff/wcb_partition.toml --release $(RELEASE_ARGS) --out $(RELEASE_DIR)/wcb_partition
+	signoff run signoff/wcb_top.toml --release $(RELEASE_ARGS) --out $(RELEASE_DIR)/wcb_top
+	signoff run signoff/wcb_partition_kit.toml --release $(RELEASE_ARGS) --out $(RELEASE_DIR)/wcb_partition_kit
+	signoff run signoff/wcb_top_kit.toml --release $(RELEASE_ARGS) --out $(RELEASE_DIR)/wcb_top_kit
 
 KIT_P = $(P)/kit_eco/kit_eco
 KIT_T = $(T)/kit_eco/kit_eco

@@ -11,14 +11,6 @@ model = ["tb/sram/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/sram/fakeram7_256x32.sv"]
 
-# The error counts' saturation. The ring cannot write the counts, so this build of the bench
-# preloads them inside dut, and it stays out of the main bench and the netlist runs.
-[[extra_bench]]
-top = "wcb_tb"
-files = ["tb/wcb_tb.sv"]
-defines = ["WCB_BENCH_PRELOAD"]
-plusargs = ["+test=count_saturation"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/wcb_top_func.sdc"]
