@@ -326,9 +326,10 @@ specification.
      - A 'tool:' row was taken to hold the release back.
      - medium
      - A release is cut with such a row listed and its ``--release``
-       verdict recorded beside it. The release build now runs every
-       sign-off with ``--release``.
-     - release record
+       verdict recorded beside it. ``make release`` runs the release bars
+       on all four configurations after ``make signoff`` has recorded the
+       figures, since a release run cannot record them.
+     - make release (not yet run on the new top)
    * - R4-3
      - ``make signoff`` stopped at ``make targets`` unless run with ``-k``,
        because listed misses failed.
@@ -361,8 +362,10 @@ specification.
      - low
      - count_saturation preloads both counts in a bench build of its own,
        since the ring cannot write them, and counts up to 2^32-1 and past.
-     - sign-off coverage (202 of 202 branches, 99.0% by the main bench
-       alone)
+       Sign-off cannot run that build, because its mutant runs take a
+       flattened netlist in which the counters have no names, so sign-off's
+       branch coverage of the top stays at 99.0%.
+     - make bench-saturation in CI
    * - R4-7
      - The top's placed cells (151,985) stood against 39,039 synthesized
        with no account of the difference.
@@ -386,3 +389,9 @@ specification.
      - The ECO's hold repair pads the core inputs by 20 ps more than the
        top alone asks for: +10.0 ps flat.
      - make flat-timing on both kits
+   * - R4-10
+     - On the new top, sign-off's clocks check reads 66.3 ps of clock slew
+       at TT on 30 store port registers of ``g_entry[0]``, against 60 ps.
+     - medium
+     - Not yet made. The row stands in signoff/pending with its figure.
+     - sign-off clocks on the frozen top

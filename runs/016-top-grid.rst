@@ -43,18 +43,18 @@ Attempt C, wider partition straps, was not run, because A and B both passed.
 Results
 -------
 
-====================================  ======================  ===============  ===============
-figure                                frozen top (07481be)    attempt A        attempt B
-====================================  ======================  ===============  ===============
-sign-off ir, VDD                      3.00% at u_part4        0.75% at u_part0 0.21% at u_part0
-sign-off ir, VSS                      3.33% at u_part2        0.89% at u_part6 0.41% at u_part5
-stand-in (make ir-top), VDD / VSS     0.66% / 0.54%           0.16% / 0.19%    0.14% / 0.14%
-stand-in with the partition's 0.25%   0.91% / 0.79%           0.41% / 0.44%    0.39% / 0.39%
-setup at SS, ECO stage                +10.3 ps                +2.4 ps          +11.6 ps
-hold, ECO stage                       +10.0 ps                +10.4 ps         +10.0 ps
-overflow, last global route           1,077 (0)               979 (0)          1,154 (0)
-router violations                     0                       0                0
-====================================  ======================  ===============  ===============
+======================================  ======================  ==================  ==================
+figure                                  frozen top (07481be)    attempt A           attempt B
+======================================  ======================  ==================  ==================
+sign-off ir, VDD                        3.00% at u_part4        0.75% at u_part0    0.21% at u_part0
+sign-off ir, VSS                        3.33% at u_part2        0.89% at u_part6    0.41% at u_part5
+stand-in (make ir-top), VDD / VSS       0.66% / 0.54%           0.16% / 0.19%       0.14% / 0.14%
+stand-in with the partition's 0.25%     0.91% / 0.79%           0.41% / 0.44%       0.39% / 0.39%
+setup at SS, ECO stage                  +10.3 ps                +2.4 ps             +11.6 ps
+hold, ECO stage                         +10.0 ps                +10.4 ps            +10.0 ps
+overflow, last global route             1,077 (0)               979 (0)             1,154 (0)
+router violations                       0                       0                   0
+======================================  ======================  ==================  ==================
 
 In B every partition centre reads alike, 1.44 mV on VDD and 2.89 mV on VSS, since all
 eight see the same grid. VSS reads higher because its M9 straps stand 2.4 um to each side
@@ -149,8 +149,41 @@ earlier, while the picker's gated round registers at the centre stay late. Timin
 the real arrivals, so the skew is inside every slack. Both skews stay listed against the
 layout's own aims; the requirements set no skew limit.
 
+Sign-off's clocks check on B
+----------------------------
+
+A run of sign-off's clocks check alone on the frozen top (B with the input hold padding)
+failed on clock slew, which the frozen top before the grid change met::
+
+    fail slew/func/TT: 66.349 ps (at most 60), u_store_port.g_entry[0].data[113]$_DFF_P_/CLK; 30 of 10378 pins over
+    pass port_skew/func/SS/clk 0.02338 ns (at most 0.05555), ... 0 of 4437 port registers over
+
+It read the clock skew at 45.2 ps (39.5 ps before) and the latency at 473 ps. The slew
+miss stands in signoff/pending; its cause has not been read from the tree yet.
+
+The release attempt
+-------------------
+
+A clean clone at ``c735b81`` ran ``make -j2 signoff`` with ``--release --record`` for every
+sign-off run. It built both levels and the views of both kits and then stopped at the
+partition's first run::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Before it stopped, the ECO stage of each kit found the rebuilt databases equal to
+``signoff/frozen/`` (``eco/eco.def, eco/eco.v match signoff/frozen/wcb_top.md5``, and
+the same for the partition), so the frozen top rebuilds exactly from a clean checkout, and
+both manifests named ``# commit c735b819622e874791874794e24ad952e2b36ac1`` with nothing
+changed, since the views now come before any sign-off run. A release run compares the
+figures with ``runs/signoff.csv`` and cannot write them. The
+flow now records in ``make signoff`` and runs the release bars afterwards
+(``make release``), once the recorded figures are committed. Neither ran again in this
+round.
+
 Not run
 -------
 
-Attempt C. The frozen top's sign-off was not repeated on A; the full sign-off of B is
-the release build's.
+Attempt C. A full sign-off of B: only its ir and clocks checks ran, so its other checks,
+the updated kit's sign-off of the top and the release bars are still to run. The ir
+figures above are for B before the input hold padding, which added hold buffers and no
+supply wiring.

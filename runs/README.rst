@@ -20,7 +20,7 @@ run                                    stage       WNS         TNS       hold   
 012 top, closure                       sign-off    +13.2       0         +8.9     1,077 (0)        0      195,529
 013 partition, kit update ECO          sign-off    +53.4       0         +10.7    --               0      10,708
 013 top, kit update ECO                sign-off    +15.3       0         +9.7     --               0      195,529
-016 top, grid attempt A               eco         +2.4        0         +10.4    979 (0)          0      195,529
+016 top, grid attempt A                eco         +2.4        0         +10.4    979 (0)          0      195,529
 016 top, grid attempt B                eco         +11.6       0         +10.0    1,154 (0)        0      195,529
 =====================================  ==========  ==========  ========  =======  ===============  =====  ==============
 
