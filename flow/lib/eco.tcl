@@ -4,12 +4,15 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 set corners $repair_corners
-open_stage final
+# A level with a clock ECO stage (clock_leaf_slew set) starts from it, else from the final stage.
+set eco_source [expr {[info exists clock_leaf_slew] ? "clock_eco" : "final"}]
+lappend clocked_stages clock_eco
+open_stage $eco_source
 set dir [stage_dir eco]
 
-# The final stage's parasitics are read rather than extracted again, since extraction in
+# The source stage's parasitics are read rather than extracted again, since extraction in
 # this session would drop the router's patches from the database that is saved below.
-read_spef $design_dir/final/final.spef
+read_spef $design_dir/$eco_source/$eco_source.spef
 report_stage eco before
 
 # A cell swapped for another threshold keeps its footprint and pins, so no wire moves.

@@ -135,3 +135,60 @@ proc input_hold_budget {patterns extra} {
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$extra}] $ports
   puts "eco: [llength $ports] inputs held [expr {$extra}] ps inside their hold budget"
 }
+
+# Clock leaves whose registers or blocks see more than limit ps of clock slew at the session's
+# corners: the leaf buffer moves to the centre of its sinks, so that the wire from it to
+# them is no longer in series with the whole load. route_changes then legalizes the
+# buffer and routes its input and output nets again. Returns the names of the moved leaves.
+proc clock_leaf_moves {limit} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      lappend sinks $iterm
+      # a leaf drives registers and blocks only, no buffer or clock gate of the tree
+      if {[regexp {^(BUF|INV|ICG|CKINV)} [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+    }
+    if {$driver eq "" || ![llength $sinks] || !$leaf} continue
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set worst 0
+    set x 0.0
+    set y 0.0
+    foreach iterm $sinks {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $worst} { set worst $slew }
+      }
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {$worst <= $limit} continue
+    set n [llength $sinks]
+    set master [$inst getMaster]
+    set old [$inst getLocation]
+    set nx [expr {round($x / $n - [$master getWidth] / 2.0)}]
+    set ny [expr {round($y / $n - [$master getHeight] / 2.0)}]
+    # The legalizer keeps cells out of a region that they are not members of, and the tree
+    # builder makes none of its buffers a member: a leaf whose sinks all lie in one region
+    # joins it, or it is pushed back out of the region where its sinks are.
+    set regions [lsort -unique [lmap iterm $sinks { [$iterm getInst] getRegion }]]
+    set region [lindex $regions 0]
+    set joined ""
+    if {[llength $regions] == 1 && $region ne "NULL" && [$inst getRegion] eq "NULL"} {
+      $region addInst $inst
+      set joined ", joins region [$region getName]"
+    }
+    $inst setLocation $nx $ny
+    puts [format "eco: clock leaf %s (%d sinks, %.1f ps) moved from %s to %d %d%s" [$inst getName] $n $worst $old $nx $ny $joined]
+    lappend moved [$inst getName]
+  }
+  return $moved
+}
