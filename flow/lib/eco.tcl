@@ -4,9 +4,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 set corners $repair_corners
-# A level with a clock ECO stage (clock_leaf_slew set) starts from it, else from the final stage.
-set eco_source [expr {[info exists clock_leaf_slew] ? "clock_eco" : "final"}]
-lappend clocked_stages clock_eco
+# A level with ECO edits (eco_edits set) starts from their stage, else from the final stage.
+set eco_source [expr {[info exists eco_edits] ? "eco_edits" : "final"}]
+lappend clocked_stages eco_edits
 open_stage $eco_source
 set dir [stage_dir eco]
 

@@ -192,3 +192,37 @@ proc clock_leaf_moves {limit} {
   }
   return $moved
 }
+
+# Ports that meet logic with no buffer between: a repair after the port buffers were
+# placed can take a port's buffer away. Each such port gets a buffer of its own again,
+# put at the port and legalized by route_changes. Returns the names of the ports.
+proc port_buffer_repair {buffer_cell} {
+  set block [ord::get_db_block]
+  set repaired {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set io [$bterm getIoType]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      set buffer [regexp {^BUF} [$master getName]]
+      if {$io eq "INPUT" && [$iterm isInputSignal] && !$buffer} { set bare 1 }
+      if {$io eq "OUTPUT" && [$iterm isOutputSignal] && !$buffer} { set bare 1 }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [ord::dbu_to_microns [$core xMin]] + 1), [ord::dbu_to_microns [$core xMax]] - 1)}]
+    set y [expr {min(max($y, [ord::dbu_to_microns [$core yMin]] + 1), [ord::dbu_to_microns [$core yMax]] - 1)}]
+    set port [get_ports [$bterm getName]]
+    set inst [insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $port] \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_buffer]
+    puts "eco: port [$bterm getName] ($io) met logic with no buffer; a $buffer_cell put at $x $y"
+    lappend repaired [$bterm getName]
+  }
+  return $repaired
+}

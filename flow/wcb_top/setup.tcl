@@ -84,12 +84,17 @@ lappend kit_dont_use HB*_ASAP7_75t_*
 # ECO on the routed top: sign-off extracts afresh and reads a few ps apart from the router
 set eco_setup_margin 10
 
-# Clock ECO: the tree builder makes none of its buffers a member of the store, round or
+# ECO edits on the routed top, in a stage of their own before the ECO stage.
+# Clock leaves: the tree builder makes none of its buffers a member of the store, round or
 # read-out region, so the legalizer keeps its leaves outside them, up to 17 um from their
 # registers. One such leaf of the store port's first entry gave 30 registers 66.3 ps of
-# clock slew at TT against sign-off's 60 ps. A leaf whose sinks read more than this (ps,
-# at SS) joins its sinks' region and moves to their centre (clock_eco stage).
+# clock slew at TT against sign-off's 60 ps. A leaf whose sinks read more than
+# clock_leaf_slew (ps, at SS) joins its sinks' region and moves to their centre.
+# Port buffers: the repair at global route took away the buffers of rd_req_valid[7] and
+# [13], so those ports met logic directly; each such port gets a buffer again.
+set eco_edits {clock_leaves port_buffers}
 set clock_leaf_slew 60
+set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Flat timing counts the port budgets from the mean clock arrival over the partitions'
 # registers as well, which at FF lies about 17 ps ahead of the top's own. The ECO's hold
