@@ -1,6 +1,6 @@
 # Layout stages with laypnr: make floorplan-partition, place-partition, cts-partition,
 # route-partition, final-partition, abstract-partition, floorplan-top, place-top, cts-top,
-# route-top, final-top, clock-eco-top, eco-top
+# route-top, final-top, eco-edits-top, eco-top
 #
 # Each stage reads the database that the stage before it saved and saves its own in
 # $(PNR_BUILD)/DESIGN/STAGE/. A stage is redone only when the content of its inputs
@@ -21,7 +21,7 @@ PART_SETUP = $(FLOW_COMMON) flow/wcb_partition/setup.tcl
 TOP_SETUP = $(FLOW_COMMON) flow/wcb_top/setup.tcl
 
 .PHONY: floorplan-partition place-partition cts-partition route-partition final-partition
-.PHONY: abstract-partition abstract-top floorplan-top place-top cts-top route-top final-top clock-eco-top eco-top pnr-force
+.PHONY: abstract-partition abstract-top floorplan-top place-top cts-top route-top final-top eco-edits-top eco-top pnr-force
 floorplan-partition: $(P)/floorplan/floorplan.odb
 place-partition: $(P)/place/place.odb
 cts-partition: $(P)/cts/cts.odb
@@ -33,7 +33,7 @@ place-top: $(T)/place/place.odb
 cts-top: $(T)/cts/cts.odb
 route-top: $(T)/route/route.odb
 final-top: $(T)/final/final.odb $(T)/final/final.gds
-clock-eco-top: $(T)/clock_eco/clock_eco.odb
+eco-edits-top: $(T)/eco_edits/eco_edits.odb
 eco-top: $(T)/eco/eco.odb $(T)/eco/eco.gds
 abstract-top: $(T)/abstract/wcb_top.lef $(foreach c,$(PART_CORNERS),$(T)/abstract/wcb_top_$(c).lib)
 pnr-force:
@@ -120,14 +120,14 @@ $(T)/final/inputs.md5: $(T)/route/route.odb pnr-force
 $(T)/final/final.odb: $(T)/final/inputs.md5
 	$(call pnr_stage,wcb_top,final,$(TOP_NETLIST),$(TOP_SDC))
 
-# clock leaves moved to their registers, in a session of its own before the ECO stage
-$(T)/clock_eco/inputs.md5: $(T)/final/final.odb pnr-force
-	$(call pnr_inputs,$< $(T)/final/final.spef $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/clock_eco.tcl flow/lib/eco_route.tcl)
-$(T)/clock_eco/clock_eco.odb: $(T)/clock_eco/inputs.md5
-	$(call pnr_stage,wcb_top,clock_eco,$(TOP_NETLIST),$(TOP_SDC))
+# ECO edits (clock leaves, port buffers), in a session of its own before the ECO stage
+$(T)/eco_edits/inputs.md5: $(T)/final/final.odb pnr-force
+	$(call pnr_inputs,$< $(T)/final/final.spef $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/eco_edits.tcl flow/lib/eco_route.tcl)
+$(T)/eco_edits/eco_edits.odb: $(T)/eco_edits/inputs.md5
+	$(call pnr_stage,wcb_top,eco_edits,$(TOP_NETLIST),$(TOP_SDC))
 
-$(T)/eco/inputs.md5: $(T)/clock_eco/clock_eco.odb pnr-force
-	$(call pnr_inputs,$< $(T)/clock_eco/clock_eco.spef $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/eco.tcl flow/lib/eco_route.tcl $(wildcard flow/wcb_top/eco.tcl))
+$(T)/eco/inputs.md5: $(T)/eco_edits/eco_edits.odb pnr-force
+	$(call pnr_inputs,$< $(T)/eco_edits/eco_edits.spef $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/eco.tcl flow/lib/eco_route.tcl $(wildcard flow/wcb_top/eco.tcl))
 $(T)/eco/eco.odb: $(T)/eco/inputs.md5
 	$(call pnr_stage,wcb_top,eco,$(TOP_NETLIST),$(TOP_SDC))
 
