@@ -6,7 +6,8 @@ Before design work, reviewers with no part in the plan worked concrete cases
 through it and reported the faults they could show. A second review, after the
 plan was fixed, raised five more cases (R2-1 to R2-5), and the first full sign-off
 twelve more (R3-1 to R3-5 from its verification, R3-6 to R3-12 from its layout), and
-the closure two more (R3-13 and R3-14). The table keeps each
+the closure two more (R3-13 and R3-14). The findings on the top's IR drop and release
+gave R4-1 to R4-10, and the first build of record of the new top R4-11. The table keeps each
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Edge numbers follow the pipeline tables of the
 specification.
@@ -393,5 +394,18 @@ specification.
      - On the new top, sign-off's clocks check reads 66.3 ps of clock slew
        at TT on 30 store port registers of ``g_entry[0]``, against 60 ps.
      - medium
-     - Not yet made. The row stands in signoff/pending with its figure.
-     - sign-off clocks on the frozen top
+     - The legalizer had kept their leaf buffer 14 um outside the store
+       region, of which the tree builder makes no buffer a member. The ECO
+       edits stage makes a leaf over 60 ps at SS a member of its sinks'
+       region and moves it to their centre: 29.9 ps at SS.
+     - sign-off clocks on the top (run record "The top's clock slew and port
+       buffers, and the build of record")
+   * - R4-11
+     - The first build of record of the new top failed sign-off's
+       electrical check: ``rd_req_valid[7]`` and ``[13]`` met logic with no
+       buffer, since the repair at global route had taken their buffers
+       away.
+     - medium
+     - The ECO edits stage gives each port that meets logic directly a
+       BUFx2 at the port, ahead of the ECO stage's repairs.
+     - sign-off electrical on the top

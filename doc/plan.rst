@@ -595,8 +595,9 @@ test, and its commit names that reason.
 
 The databases signed off on the installed kit are frozen for the kit update: the
 partition's final stage, as the flow at commit ``07481be`` builds it, and the top's ECO
-stage, as the flow at commit ``c735b81`` builds it with the top's redesigned grid, both
-from the frozen RTL with 8 threads. ``signoff/frozen/`` holds the checksums
+stage, as the flow at commit ``cfe5bc7`` builds it (the redesigned grid of ``c735b81``
+and the ECO edits stage of clock leaves and port buffers), both from the frozen RTL with
+8 threads. ``signoff/frozen/`` holds the checksums
 of their DEF and netlist, and the kit-update ECO stops on any difference.
 
 

@@ -22,6 +22,7 @@ run                                    stage       WNS         TNS       hold   
 013 top, kit update ECO                sign-off    +15.3       0         +9.7     --               0      195,529
 016 top, grid attempt A                eco         +2.4        0         +10.4    979 (0)          0      195,529
 016 top, grid attempt B                eco         +11.6       0         +10.0    1,154 (0)        0      195,529
+017 top, ECO edits                     eco         +11.6       0         +10.1    --               0      195,529
 =====================================  ==========  ==========  ========  =======  ===============  =====  ==============
 
 Runs 010 to 013 took the RTL at the freeze commit; 012 and 013 are the frozen databases,
@@ -33,4 +34,6 @@ runs recorded the same figures (record "Release build from a clean checkout"). T
 "The top's IR drop with the partitions' current" covers the stand-in for the top's former
 IR item, and "The top's grid over the partitions" the two grid attempts (run 016, slack of
 the ECO stage's own extraction), whose second, with the core inputs' hold padding, is the
-frozen top from commit ``c735b81`` on.
+frozen top from commit ``c735b81`` on. Run 017 (record "The top's clock slew and port
+buffers, and the build of record") adds the ECO edits stage of clock leaves and port
+buffers; its database is the frozen top from commit ``cfe5bc7`` on.
