@@ -80,3 +80,56 @@ sign-off electrical, alone                   --               PASS (13 of 13)
 The clocks check ran at commit ``c24b23d`` (the clock edit alone, 2,721 s), the
 electrical check at ``d4f1621``, each with ``--only`` and its own output folder. The new
 frozen checksums are in ``signoff/frozen/wcb_top.md5``.
+
+Build of record
+---------------
+
+``make -j2 signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` ran twice in a fresh clone
+with an empty build folder, after CI's install steps (``apt-get install make python3 gcc
+g++ tcl``) and with an empty HOME.
+
+The first, at ``e79fb2a`` (the clock edit alone) from 15:53 UTC on 23 December 2026,
+signed off the partition on both kits (``SIGNOFF PASS``, 27 and 28 checks) and failed the
+top on the installed kit in one check, electrical (port buffers, above): 27 checks
+passed, among them clocks (16 of 16), ir (0.21% VDD at ``u_part0``, 0.41% VSS at
+``u_part5``), drc, lvs and routing. make stopped there, as it should without ``-k``.
+
+The second, at ``cfe5bc7`` from 17:36 UTC, rebuilt both frozen databases exactly (the
+kit-update ECO found both DEFs and netlists equal to ``signoff/frozen/``) and ran to its
+end in 185 minutes with exit status 0:
+
+=====================  ==============================  ==========  =========  ==========  ==========
+configuration          verdict                         setup (ps)  hold (ps)  power (mW)  IR drop
+=====================  ==============================  ==========  =========  ==========  ==========
+wcb_partition          SIGNOFF PASS, 27 checks         +78.2       +10.3      36.36       0.25%
+wcb_partition_kit      SIGNOFF PASS, 28 checks         +53.4       +10.7      36.33       0.24%
+wcb_top                SIGNOFF PASS, 28 checks         +28.7       +9.9       336.63      0.41%
+wcb_top_kit            SIGNOFF PASS, 29 checks         +30.7       +9.9       337.67      0.41%
+=====================  ==============================  ==========  =========  ==========  ==========
+
+Checks not applicable were: lock ("there is no ../shared/lock, so nothing was compared":
+the clone stood outside the folder that holds the lock, so this build did not compare
+it; ``signoff lock`` in the working tree at ``af9e9db`` read ``LOCK PASS``, 0 of 2 locked
+files missing or changed), frozen on the installed kit ("the configuration freezes
+nothing"), antenna (the kit has no antenna rules), rebuilt, faults and record (the
+figures were written, not compared), and levels in the partition. The release runs are to
+stand where the lock is found. The top's clock slew at
+TT reads 48.8 ps (limit 60), its skew 44.9 ps and its insertion delay 473 ps.
+
+The project's own checks of the installed kit passed or printed their listed misses as
+open: scan shift, the four-state runs, write latency, flat timing (+11.1 ps setup at SS,
++10.1 ps hold at FF in func, shift met), the IR stand-in (0.14% on each rail, 0.39% with
+the partition), ``make targets`` (2 of 17 open: clock skew of both levels against the
+tree builder's aims), ``make what-if`` (2 of 18 open: -10.8 ps alone and -11.2 ps flat on
+the round bus to ``u_part0``) and the top's equivalence proof. On the updated kit no banned
+cell is left in either level's ECO netlist or DEF, both ECO netlists are proved equal to
+the RTL, scan shift (4 and 9 chains) and the four-state run of the ECO netlist pass,
+flat timing reads +8.6 ps (func at SS) and +10.2 ps (hold at FF) with shift met, the IR
+stand-in reads 0.14% on each rail, and ``make targets`` prints the same two misses as
+open (34.4 and 45.9 ps of skew). ``make handoff`` wrote both kits' views with manifests
+that name ``# commit cfe5bc7a985b5662f606b3dec4dbc155dff1fe10`` with nothing changed, since
+it ran before any sign-off. ``--record`` then rewrote ``runs/signoff.csv``, which
+``af9e9db`` commits.
+
+Release 1.0 follows: ``make release`` runs the four configurations with ``--release`` on
+these committed figures. It has not run yet.
