@@ -44,16 +44,27 @@ signoff-partition-kit: signoff-partition
 signoff-top-kit: signoff-partition-kit signoff-top
 	signoff run signoff/wcb_top_kit.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_top_kit
 
-# Release bars on all four configurations, after make signoff. A release run compares
-# the figures with runs/signoff.csv and cannot record them, so the recorded figures of
-# make signoff are committed first.
-RELEASE_DIR = $(BUILD)/release
-.PHONY: release
-release:
-	signoff run signoff/wcb_partition.toml --release $(RELEASE_ARGS) --out $(RELEASE_DIR)/wcb_partition
-	signoff run signoff/wcb_top.toml --release $(RELEASE_ARGS) --out $(RELEASE_DIR)/wcb_top
-	signoff run signoff/wcb_partition_kit.toml --release $(RELEASE_ARGS) --out $(RELEASE_DIR)/wcb_partition_kit
-	signoff run signoff/wcb_top_kit.toml --release $(RELEASE_ARGS) --out $(RELEASE_DIR)/wcb_top_kit
+# Release bars on all four configurations, from a clean checkout: make release builds both
+# kits' views as make signoff does, then runs each configuration with --release where make
+# signoff writes its report, since the top's levels check reads the partition's verdict
+# there. A release run compares its figures with runs/signoff.csv and cannot record them,
+# so the recorded figures of make signoff are committed first. The order and memory rule
+# are make signoff's: the updated kit's top waits for the installed kit's.
+RELEASE_ARGS ?=
+.PHONY: release release-partition release-top release-partition-kit release-top-kit
+release: release-partition release-top release-partition-kit release-top-kit
+
+release-partition: signoff-views
+	signoff run signoff/wcb_partition.toml --release $(RELEASE_ARGS) --out $(SIGNOFF_DIR)/wcb_partition
+
+release-top: release-partition
+	signoff run signoff/wcb_top.toml --release $(RELEASE_ARGS) --out $(SIGNOFF_DIR)/wcb_top
+
+release-partition-kit: release-partition
+	signoff run signoff/wcb_partition_kit.toml --release $(RELEASE_ARGS) --out $(SIGNOFF_DIR)/wcb_partition_kit
+
+release-top-kit: release-partition-kit release-top
+	signoff run signoff/wcb_top_kit.toml --release $(RELEASE_ARGS) --out $(SIGNOFF_DIR)/wcb_top_kit
 
 KIT_P = $(P)/kit_eco/kit_eco
 KIT_T = $(T)/kit_eco/kit_eco
