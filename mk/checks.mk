@@ -125,25 +125,23 @@ test-what-if:
 	$(call check_cases,$(WHATIF_CASES),python3 scripts/check_what_if.py $(WHATIF_CASE_ARGS))
 
 # Write and read latency
-# The testbench reaches into the design for the round register and the SRAM ports.
-# LATENCY_RTL names another RTL folder, as for the four-state run, and LATENCY_FLAGS adds
-# options to the build (--no-assert lets a faulty copy run past the RTL's own assertions).
+# The testbench reaches into the design for the round register and the SRAM ports, and
+# runs in the four-state simulator (check_sim). LATENCY_RTL names another RTL folder, as
+# for the four-state run, and LATENCY_FLAGS adds simulator options (--no-assert lets a
+# faulty copy run past the RTL's own assertions).
 LATENCY_RTL ?= rtl
 LATENCY_FLAGS ?=
 LATENCY_DIR = $(CHECKS_DIR)/write-latency$(if $(filter-out rtl,$(LATENCY_RTL)),-$(notdir $(patsubst %/,%,$(dir $(LATENCY_RTL)))))
 LATENCY_SOURCES = $(LATENCY_RTL)/wcb_pkg.sv $(filter-out $(LATENCY_RTL)/wcb_pkg.sv,$(wildcard $(LATENCY_RTL)/*.sv)) \
   $(wildcard tb/sram/*.sv) $(wildcard tb/cells/*.sv) tests/write_latency_tb.sv
 
-$(LATENCY_DIR)/Vwrite_latency_tb: $(LATENCY_SOURCES)
-	@mkdir -p $(@D)
-	verilator --binary --timing --top-module write_latency_tb -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1ps -j 3 $(LATENCY_FLAGS) --Mdir $(@D)/obj -o ../Vwrite_latency_tb \
-	  $(LATENCY_SOURCES) > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; exit 1)
-
-write-latency: $(LATENCY_DIR)/Vwrite_latency_tb
-	-$(LATENCY_DIR)/Vwrite_latency_tb > $(LATENCY_DIR)/run.log 2>&1
-	@grep -E '^LATENCY' $(LATENCY_DIR)/run.log | head -80
-	@test "$$(grep -E '^LATENCY (PASS|FAIL)' $(LATENCY_DIR)/run.log | tail -1)" = "LATENCY PASS"
+write-latency:
+	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
+	@printf '%s\n' $(LATENCY_SOURCES) > $(LATENCY_DIR)/files.f
+	$(call check_sim,$(LATENCY_DIR)/files.f,write_latency_tb,$(LATENCY_DIR)/run.log,$(LATENCY_FLAGS))
+	@grep -E '^LATENCY|^SIM EXIT' $(LATENCY_DIR)/run.log | head -80
+	@grep -q '^SIM EXIT 0$$' $(LATENCY_DIR)/run.log && \
+	  test "$$(grep -E '^LATENCY (PASS|FAIL)' $(LATENCY_DIR)/run.log | tail -1)" = "LATENCY PASS"
 
 # The top's static IR drop, with each partition's power (from its own sign-off run) drawn
 # through the top's vias onto its M6 straps. It stands in for sign-off's ir check at the top
