@@ -14,7 +14,8 @@ TOKEN = re.compile(r"\s*(?:(\\\S+)|([A-Za-z_][\w$]*)|(\d*'[sS]?[bBoOdDhH][0-9a-f
 REPEATER = re.compile(r"(load_slew|max_length|max_cap|fanout|wire|rebuffer|split)\d+")
 REBUILT = re.compile(r"(remap|clone)\d+")
 HOLD = re.compile(r"hold\d+")
-PORT_BUFFER = re.compile(r"(input|output)\d+")
+# (the ECO edits stage names its own port buffers port_buffer)
+PORT_BUFFER = re.compile(r"(input|output)\d+|port_buffer\d+")
 CLOCK = re.compile(r"clkbuf_.*|clkload\d+|clkroot_.*")
 
 # Pins at the ends of a bus, as a block pin (u_part3/rnd_data[5]) or a port of the level
