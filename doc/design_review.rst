@@ -330,7 +330,8 @@ specification.
        verdict recorded beside it. ``make release`` runs the release bars
        on all four configurations after ``make signoff`` has recorded the
        figures, since a release run cannot record them.
-     - make release (not yet run on the new top)
+     - make release at ``66813d8``: SIGNOFF PASS on all four configurations
+       (run record "Release 1.0")
    * - R4-3
      - ``make signoff`` stopped at ``make targets`` unless run with ``-k``,
        because listed misses failed.
@@ -356,7 +357,8 @@ specification.
      - low
      - make signoff gathers both kits' views before any sign-off run, and
        a manifest names each changed file.
-     - release record
+     - run record "Release 1.0": both manifests name ``66813d8`` with nothing
+       changed
    * - R4-6
      - The top's branch coverage missed the saturation of the 32-bit error
        counts.

@@ -36,4 +36,6 @@ IR item, and "The top's grid over the partitions" the two grid attempts (run 016
 the ECO stage's own extraction), whose second, with the core inputs' hold padding, is the
 frozen top from commit ``c735b81`` on. Run 017 (record "The top's clock slew and port
 buffers, and the build of record") adds the ECO edits stage of clock leaves and port
-buffers; its database is the frozen top from commit ``cfe5bc7`` on.
+buffers; its database is the frozen top from commit ``cfe5bc7`` on. Record "Release 1.0"
+gives the release runs of commit ``66813d8``, which rebuilt both frozen databases
+exactly.
