@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Cells of a level's routed netlist by the flow step that added them."""
+"""Cells of a level's routed netlist by the flow step that added them.
+
+With --power, each kind's power from sign-off's per-instance power table (instances.tsv
+of its power check). With --hold-groups, the hold buffers by the endpoint group that they
+pad. With --def, the routed wire of the round bus and the read return by layer and by
+partition column, from the level's routed DEF."""
 
 import argparse
 import collections
@@ -353,6 +358,123 @@ def bus_kind(starts, ends):
     return "other repeaters"
 
 
+# Endpoint groups of hold buffers, first match wins: a buffer pads a group if any pin at
+# the end of its buffer tree lies in it, or, for the read inputs, if its path starts at
+# one of those ports.
+STORE_ENTRY = re.compile(r"u_store_port\.g_entry\[\d+\]\..*")
+READ_INPUT_PORT = re.compile(r"rd_req_\w+(\[\d+\])?")
+PARTITION_ROUND_PIN = re.compile(r"u_part\d+/rnd_\w+(\[\d+\])?")
+HOLD_GROUPS = ["store entries", "read inputs", "round bus into the partitions", "read return", "the rest"]
+
+
+def hold_group(graph, through, name):
+    _, ends = tree(graph, through, graph.outputs[name][0])
+    start = graph.drivers.get(root_net(graph, through, graph.inputs[name][0]), [])
+    scan = bool(ends) and all(pin in SCAN_PINS for _, pin in ends if _ is not None)
+    if any(instance and STORE_ENTRY.fullmatch(instance) for instance, _ in ends):
+        group = "store entries"
+    elif any(instance is None and READ_INPUT_PORT.fullmatch(pin) for instance, pin in start):
+        group = "read inputs"
+    elif any(PARTITION_ROUND_PIN.fullmatch(pin_name(instance, pin)) for instance, pin in ends):
+        group = "round bus into the partitions"
+    elif at_bus(start + ends, READ_RETURN, READ_RETURN_REGISTER):
+        group = "read return"
+    else:
+        group = "the rest"
+    return group, "scan shift" if scan else "data"
+
+
+def read_power(path):
+    """{instance: total watts} from sign-off's instances.tsv."""
+    power = {}
+    with open(path) as file:
+        head = file.readline().rstrip("\n").split("\t")
+        if head[:2] != ["instance", "cell"] or "total_w" not in head:
+            raise ParseError(f"{path}: unknown header {head}")
+        column = head.index("total_w")
+        for number, line in enumerate(file, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(head):
+                raise ParseError(f"{path}:{number}: {len(fields)} fields, not {len(head)}")
+            power[fields[0]] = float(fields[column])
+    return power
+
+
+DEF_POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+
+
+def def_wires(path, wanted):
+    """{net: [(layer, x0, y0, x1, y1)]} in DEF units, for the nets in wanted, and the DEF's units."""
+    wires, units, net, inside = collections.defaultdict(list), None, None, False
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] == "NETS":
+                inside = True
+            elif words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+                inside = False
+            elif inside and words[0] == "-":
+                net = words[1].replace("\\", "")
+                net = net if net in wanted else None
+            elif inside and net and words[0] in ("+", "NEW"):
+                at = 2 if words[0] == "+" else 1
+                if words[0] == "+" and words[1] not in ("ROUTED", "FIXED", "COVER"):
+                    continue
+                layer = words[at]
+                if "RECT" in words or "VIRTUAL" in words:
+                    continue
+                points, last = [], None
+                for x, y in DEF_POINT.findall(line):
+                    x = last[0] if x == "*" else int(x)
+                    y = last[1] if y == "*" else int(y)
+                    last = (x, y)
+                    points.append(last)
+                for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                    wires[net].append((layer, x0, y0, x1, y1))
+    if units is None:
+        raise ParseError(f"{path}: no UNITS")
+    return wires, units
+
+
+def bus_nets(graph, through, starts, ends):
+    """Nets of the buffer trees that reach the end pins or leave the start pins."""
+    nets = set()
+    roots = set()
+    for net, loads in graph.loads.items():
+        if any(ends.fullmatch(pin_name(instance, pin)) for instance, pin in loads):
+            roots.add(root_net(graph, through, net))
+    for net, drivers in graph.drivers.items():
+        if any(starts.fullmatch(pin_name(instance, pin)) for instance, pin in drivers):
+            roots.add(net)
+    for root in roots:
+        members, _ = tree(graph, through, root)
+        nets.add(root)
+        nets.update(graph.outputs[member][0] for member in members)
+    return nets
+
+
+def column_lengths(wires, units, edges):
+    """Wire length in um by (layer, column), columns split at the x edges (um)."""
+    lengths = collections.Counter()
+    cuts = [edge * units for edge in edges]
+    for segments in wires.values():
+        for layer, x0, y0, x1, y1 in segments:
+            low, high = sorted((x0, x1))
+            if low == high:
+                column = sum(1 for cut in cuts if low >= cut)
+                lengths[(layer, column)] += abs(y1 - y0) / units
+                continue
+            bounds = [low] + [cut for cut in cuts if low < cut < high] + [high]
+            for left, right in zip(bounds, bounds[1:]):
+                column = sum(1 for cut in cuts if left >= cut)
+                lengths[(layer, column)] += (right - left) / units
+    return lengths
+
+
 def main():
     kit = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
     parser = argparse.ArgumentParser(description=__doc__)
@@ -360,6 +482,11 @@ def main():
     parser.add_argument("--synth", required=True, help="the level's synthesized netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of blocks outside the kit")
+    parser.add_argument("--power", help="sign-off's power/instances.tsv for this netlist")
+    parser.add_argument("--hold-groups", action="store_true", help="hold buffers by endpoint group")
+    parser.add_argument("--def", dest="def_file", help="routed DEF: wire of the round bus and read return by column")
+    parser.add_argument("--columns", default="158.4,312.7,466.2",
+                        help="x (um) where the partition columns meet, west to east")
     args = parser.parse_args()
 
     try:
@@ -417,6 +544,71 @@ def main():
     if counts["other"]:
         print()
         print("other: " + ", ".join(sorted(name for name, kind in kinds.items() if kind == "other")[:8]))
+
+    if args.power:
+        try:
+            power = read_power(args.power)
+        except (OSError, ParseError) as error:
+            sys.exit(f"cell_kinds: {error}")
+        missing = [name for name in kinds if name not in power]
+        if missing:
+            sys.exit(f"cell_kinds: {len(missing)} instances have no power in {args.power}, such as {missing[0]}")
+        extra = [name for name in power if name not in kinds]
+        if extra:
+            sys.exit(f"cell_kinds: {len(extra)} instances of {args.power} are not in the netlist, such as {extra[0]}")
+        by_kind = collections.Counter()
+        for name, kind in kinds.items():
+            by_kind[kind] += power[name]
+        own = sum(by_kind.values())
+        print()
+        print(f"power by kind, from {args.power} (the level's own cells; blocks and macros as listed there)")
+        print(f"{'kind':<31}{'mW':>9}{'share':>8}")
+        for kind in KINDS + SET_ASIDE:
+            print(f"{kind:<31}{1e3 * by_kind[kind]:>9.2f}{100 * by_kind[kind] / own if own else 0:>7.1f}%")
+        print(f"{'total':<31}{1e3 * own:>9.2f}")
+
+    if args.hold_groups:
+        groups = collections.Counter()
+        for name, kind in kinds.items():
+            if kind == "hold buffers":
+                if len(graph.inputs.get(name, [])) != 1 or len(graph.outputs.get(name, [])) != 1:
+                    sys.exit(f"cell_kinds: hold buffer {name} does not have one input and one output net")
+                groups[hold_group(graph, through, name)] += 1
+        print()
+        print("hold buffers by the endpoint group that they pad")
+        print(f"{'group':<31}{'data':>8}{'scan shift':>12}{'all':>8}")
+        for group in HOLD_GROUPS:
+            row = [groups[(group, path)] for path in ("data", "scan shift")]
+            print(f"{group:<31}{row[0]:>8,}{row[1]:>12,}{sum(row):>8,}")
+        print(f"{'total':<31}{sum(groups[(g, 'data')] for g in HOLD_GROUPS):>8,}"
+              f"{sum(groups[(g, 'scan shift')] for g in HOLD_GROUPS):>12,}{sum(groups.values()):>8,}")
+
+    if args.def_file:
+        edges = [float(edge) for edge in args.columns.split(",")]
+        round_nets = bus_nets(graph, through, re.compile(r"$^"), ROUND_BUS)
+        read_nets = bus_nets(graph, through, re.compile(r"u_part\d+/rs_\w+(\[\d+\])?"),
+                             re.compile(r"rd_rsp_\w+(\[\d+\])?"))
+        try:
+            wires, units = def_wires(args.def_file, round_nets | read_nets)
+        except (OSError, ParseError) as error:
+            sys.exit(f"cell_kinds: {error}")
+        unrouted = [net for net in round_nets | read_nets if net not in wires]
+        names = ["column 0 (u_part0, u_part4)", "column 1 (u_part1, u_part5)",
+                 "column 2 (u_part2, u_part6)", "column 3 (u_part3, u_part7)"]
+        for title, nets in (("round bus", round_nets), ("read return", read_nets)):
+            lengths = column_lengths({net: wires[net] for net in nets if net in wires}, units, edges)
+            layers = sorted({layer for layer, _ in lengths}, key=lambda name: int(name[1:]) if name[1:].isdigit() else 99)
+            print()
+            print(f"{title}: {len(nets):,} nets, routed wire in um by layer and partition column "
+                  f"(columns meet at x = {args.columns} um)")
+            print(f"{'column':<30}" + "".join(f"{layer:>10}" for layer in layers) + f"{'all':>11}")
+            for column, label in enumerate(names[:len(edges) + 1]):
+                row = [lengths[(layer, column)] for layer in layers]
+                print(f"{label:<30}" + "".join(f"{value:>10,.0f}" for value in row) + f"{sum(row):>11,.0f}")
+            total = [sum(lengths[(layer, column)] for column in range(len(edges) + 1)) for layer in layers]
+            print(f"{'all':<30}" + "".join(f"{value:>10,.0f}" for value in total) + f"{sum(total):>11,.0f}")
+        if unrouted:
+            print(f"\nnets with no routed wire in the DEF: {len(unrouted)}, such as {sorted(unrouted)[:3]}")
 
 
 if __name__ == "__main__":
