@@ -69,6 +69,15 @@ proc read_constraints {} {
   set_dont_use $::kit_dont_use
 }
 
+# Hold repair. Cells that a level's setting hold_cells names (delay cells) are barred by its
+# kit_dont_use from every other step and allowed in hold repair alone.
+proc repair_hold {args} {
+  if {[info exists ::hold_cells]} { unset_dont_use [get_lib_cells $::hold_cells] }
+  set failed [catch { repair_timing -hold {*}$args } message options]
+  if {[info exists ::hold_cells]} { set_dont_use [get_lib_cells $::hold_cells] }
+  if {$failed} { return -options $options $message }
+}
+
 proc open_netlist {} {
   read_lef $::kit_tech_lef
   foreach lef $::kit_cell_lefs { read_lef $lef }

@@ -132,7 +132,9 @@ close $out
 # repair, setup first
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# A level may leave hold to the routing stage (cts_hold_repair 0), whose global routes carry
+# the clock tree's real layers, rather than pad on the tree's estimated arrivals here.
+if {![info exists cts_hold_repair] || $cts_hold_repair} { repair_hold -hold_margin $hold_margin }
 detailed_placement
 optimize_mirroring
 check_placement -verbose

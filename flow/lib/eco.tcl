@@ -34,8 +34,14 @@ set old_pins [net_pins]
 set eco_setup_options {-skip_pin_swap -skip_gate_cloning -skip_last_gasp}
 set eco_hold_options {-skip_pin_swap -skip_gate_cloning -skip_last_gasp}
 flow_hook eco_repair
+# A level may mend slew and load limits on the extracted wires first (eco_slew_margin, in
+# percent of the limits), where routing made edges slower than the estimates had them.
+if {[info exists eco_slew_margin]} {
+  repair_slew $eco_slew_margin
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+}
 if {[info exists eco_input_hold]} { input_hold_budget {*}$eco_input_hold }
-repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+repair_hold -hold_margin $hold_margin {*}$eco_hold_options
 if {[info exists eco_input_hold]} { input_hold_budget [lindex $eco_input_hold 0] 0 }
 route_changes hold $old_places $old_pins
 

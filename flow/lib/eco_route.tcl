@@ -207,7 +207,8 @@ proc port_buffer_repair {buffer_cell} {
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$master isBlock]} continue
-      set buffer [regexp {^BUF} [$master getName]]
+      # delay cells are buffers too
+      set buffer [regexp {^(BUF|HB)} [$master getName]]
       if {$io eq "INPUT" && [$iterm isInputSignal] && !$buffer} { set bare 1 }
       if {$io eq "OUTPUT" && [$iterm isOutputSignal] && !$buffer} { set bare 1 }
     }
@@ -225,4 +226,13 @@ proc port_buffer_repair {buffer_cell} {
     lappend repaired [$bterm getName]
   }
   return $repaired
+}
+
+# Slew and load limits mended on a routed database with a margin (percent). The new
+# buffers' wires are routed afresh among the old ones and can come out longer than the
+# repair foresaw, so a level may bar its weakest buffers here (eco_slew_barred).
+proc repair_slew {margin} {
+  if {[info exists ::eco_slew_barred]} { set_dont_use [get_lib_cells $::eco_slew_barred] }
+  repair_design -slew_margin $margin
+  if {[info exists ::eco_slew_barred]} { unset_dont_use [get_lib_cells $::eco_slew_barred] }
 }

@@ -163,7 +163,7 @@ set eco_hold_options {-skip_pin_swap -skip_gate_cloning -skip_last_gasp}
 flow_hook eco_repair
 repair_timing -setup -setup_margin $margin {*}$eco_setup_options
 if {[info exists eco_input_hold]} { input_hold_budget {*}$eco_input_hold }
-repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+repair_hold -hold_margin $hold_margin {*}$eco_hold_options
 if {[info exists eco_input_hold]} { input_hold_budget [lindex $eco_input_hold 0] 0 }
 route_changes repair $old_places $old_pins
 

@@ -43,6 +43,24 @@ global_placement -timing_driven -routability_driven -incremental -density $place
 # the clock get none.
 buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer
 
+# A level may give the buffers of some inputs another cell: port_buffer_cells holds pairs
+# of port patterns and a cell, such as a delay cell where every input needs hold padding.
+if {[info exists port_buffer_cells]} {
+  foreach {patterns cell} $port_buffer_cells {
+    set changed 0
+    foreach port [get_ports $patterns] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+        set inst [get_cells -of_objects $pin]
+        if {[get_property [get_lib_cells -of_objects $inst] name] ne [lindex [split $kit_port_buffer /] end]} continue
+        replace_cell $inst $cell
+        incr changed
+      }
+    }
+    if {!$changed} { error "place: no port buffer of $patterns to make $cell" }
+    puts "place: $changed port buffers of $patterns made $cell"
+  }
+}
+
 # repair
 estimate_parasitics -placement
 repair_tie_fanout -separation 2 [join $kit_tie_low /]

@@ -5,6 +5,9 @@ set corners $repair_corners
 open_stage cts
 set dir [stage_dir route]
 
+# layer ranges of far bus segments, where the level sets them
+flow_hook route_layers
+
 # global route
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -guide_file $dir/route.guide -congestion_report_file $dir/congestion.rpt -verbose
@@ -13,9 +16,14 @@ report_stage route global_route
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+# A level may keep its edges a margin inside the slew limits for what detailed routing
+# adds (route_slew_margin, percent), before setup repair and again after it, since setup
+# repair sizes cells down for area up to the limits themselves.
+set slew_options [expr {[info exists route_slew_margin] ? [list -slew_margin $route_slew_margin] : {}}]
+repair_design {*}$slew_options
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists route_slew_margin]} { repair_design {*}$slew_options }
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -guide_file $dir/route.guide -congestion_report_file $dir/congestion_repaired.rpt

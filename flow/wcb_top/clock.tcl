@@ -59,3 +59,54 @@ foreach net [list $port_net $root_net [[$block findBTerm ring_clk] getNet]] {
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 }
+
+# Store entries' clock toward the mean (design review DR-16)
+# The tree builder balances each store entry's clock gate against the rest of the tree by
+# buffers that drive nothing but the next buffer or the gate, which bring the entry's 1,600
+# registers in at or after the mean arrival. The store inputs' hold budget counts from the
+# mean, so every store input needed 50 to 60 ps of padding at FF. Walking up the tree from
+# each gate that early_clock_gates names, across nets of at most 4 loads, up to
+# early_gate_levels such single-load buffers are taken out, so that the gate's registers
+# come in earlier, within the clocks check's port window.
+if {[info exists early_clock_gates]} {
+  set removed 0
+  set walked {}
+  foreach pattern $early_clock_gates {
+    set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $pattern]
+    if {![llength $gates]} { error "cts: no clock gate matches $pattern" }
+    foreach name $gates {
+      set net [[[$block findInst $name] findITerm CLK] getNet]
+      set taken 0
+      while {$taken < $early_gate_levels} {
+        # gates that share a branch take its buffers out once
+        if {[$net getName] in $walked} break
+        lappend walked [$net getName]
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {$driver eq "" || [llength $loads] > 4 || [llength [$net getBTerms]]} break
+        set buffer [$driver getInst]
+        if {![regexp $kit_clock_buffer_pattern [[$buffer getMaster] getName]] || [$buffer getName] eq "clkroot_spine"} break
+        set feed ""
+        foreach iterm [$buffer getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set feed [$iterm getNet] }
+        }
+        if {$feed eq ""} break
+        if {[llength $loads] == 1} {
+          set load [lindex $loads 0]
+          puts "cts: [[$load getInst] getName] taken off [$buffer getName] onto [$feed getName] (for $name)"
+          $load disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+          $load connect $feed
+          incr taken
+          incr removed
+        }
+        set net $feed
+      }
+    }
+  }
+  puts "cts: $removed balance buffers taken out above early clock gates"
+}

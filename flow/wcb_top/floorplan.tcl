@@ -189,3 +189,37 @@ fence_cells read_out [list [expr {$read_east - $read_band}] [expr {$spine_low + 
   $read_east [expr {$spine_high - $band_inset}]] {
   u_read_port.g_part*.out_slice* u_read_port.g_part*.u_out_gate* u_read_port.rd_rsp_*
 }
+
+# Pin edges
+# Each partition's pins stand in one row along its edge that faces the spine, about ten to
+# the micron on M3 and M5. The top's wires into them take the horizontal tracks just
+# inside the spine, so that nets of cells placed there were routed round with detours of
+# three times their length, and their edges broke the slew limit. The rows within
+# pin_edge_keepout um of those edges are taken out before the taps go in, so that no cell,
+# repair buffers included, stands there.
+if {[info exists pin_edge_keepout]} {
+  set depth [ord::microns_to_dbu $pin_edge_keepout]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_masters} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      lappend strips [list [expr {[$box yMin] - $depth}] [$box yMin]]
+    } else {
+      lappend strips [list [$box yMax] [expr {[$box yMax] + $depth}]]
+    }
+  }
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach strip [lsort -unique $strips] {
+      lassign $strip y1 y2
+      if {[$box yMax] > $y1 && [$box yMin] < $y2} {
+        odb::dbRow_destroy $row
+        incr removed
+        break
+      }
+    }
+  }
+  puts "floorplan: $removed rows taken out within $pin_edge_keepout um of the partitions' pin edges"
+}

@@ -63,7 +63,34 @@ for {set chain 0} {$chain < 8} {incr chain} {
 lappend scan_chains {scan_in[8] {port scan_out[8]} ring_clk}
 
 # placement
-set place_density 0.55
+# At 0.55 the intake's comparators packed under the spine's busiest crossing (x = 225 to
+# 250 um) once the crosstalk cures were off, and detailed routing stalled at 400 faults
+# there; 0.35 spreads them (record "The top's area and power: first attempt").
+set place_density 0.35
+
+# Area and power recovery (design review DR-15 to DR-19; records "The top's area and
+# power: baseline of release 1.0" and the three attempts after it)
+# - No crosstalk cures: the repairs buffered every net into or over a partition for sharp
+#   edges, 92,166 buffers at the routing stage alone, which no limit asks for.
+# - Edges a margin inside the slew limits (percent) on global routes, and on extracted
+#   wires in the ECO edits stage and again in the ECO stage, since without the cures long
+#   nets otherwise left the slew limit after detailed routing. The ECO repairs of slew
+#   use no buffer or inverter under x4, whose new wires among the old ones came out up to
+#   three times as long as the repair foresaw (143 um on M2 and M3 behind a BUFx2).
+# - Every port keeps its buffer, and the store inputs' buffers are delay cells: each store
+#   input needs about 50 ps of hold padding at FF, which one HB4xp67 gives.
+# - The rows within pin_edge_keepout um of the partitions' pin edges are taken out
+#   (flow/wcb_top/floorplan.tcl).
+# - The far round-bus segments, those west of column 1 and east of column 2, run on M6 and
+#   M7, which the kit update's capacitance leaves alone (DR-15).
+set repair_crosstalk 0
+set route_slew_margin 40
+set eco_slew_margin 10
+set eco_slew_barred {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* INVx1_ASAP7_75t_* INVx2_ASAP7_75t_*}
+set port_buffers_stay 1
+set port_buffer_cells {{st_valid st_active* st_data* st_mask* st_addr*} HB4xp67_ASAP7_75t_R}
+set pin_edge_keepout 8.0
+set far_bus_layers {M6-M7 {u_part*/rnd_*} 158.4 466.2}
 
 set setup_margin 0
 
@@ -76,10 +103,22 @@ set cts_max_slew 50
 set hold_margin 10
 set antenna_ratio_margin 10
 
-# No delay cells: in the spine they were taken as slew buffers on long wires, where each
-# costs 60 to 80 ps, and in SLVT they also count against the level's 28% share. Hold
-# repair uses plain buffers.
+# Delay cells for hold repair alone: in the spine the design repair had taken them as slew
+# buffers on long wires, where each costs 60 to 80 ps, and in SLVT they count against the
+# level's 28% share. They stay barred from every other step, and hold repair may use the
+# RVT and LVT ones (flow/lib/common.tcl, repair_hold).
 lappend kit_dont_use HB*_ASAP7_75t_*
+set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+
+# Hold is repaired on global routes, whose clock nets have their real layers, not on the
+# tree's placement estimates, which padded 14,981 ends (DR-16).
+set cts_hold_repair 0
+
+# The store entries' clock gates are taken off one single-load buffer of the tree above
+# them, so that the entries' registers come in about 15 ps earlier at FF, inside the port
+# window (flow/wcb_top/clock.tcl, DR-16).
+set early_clock_gates {u_store_port.g_entry*.u_gate.u_icg}
+set early_gate_levels 1
 
 # ECO on the routed top: sign-off extracts afresh and reads a few ps apart from the router
 set eco_setup_margin 10
@@ -92,7 +131,7 @@ set eco_setup_margin 10
 # clock_leaf_slew (ps, at SS) joins its sinks' region and moves to their centre.
 # Port buffers: the repair at global route took away the buffers of rd_req_valid[7] and
 # [13], so those ports met logic directly; each such port gets a buffer again.
-set eco_edits {clock_leaves port_buffers}
+set eco_edits {clock_leaves port_buffers slew}
 set clock_leaf_slew 60
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
