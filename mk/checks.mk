@@ -95,7 +95,7 @@ TARGETS_CASE_ARGS = --partition-report $(TARGETS_CASES)/partition.json --top-rep
   --partition-netlist $(TARGETS_CASES)/netlist.v --top-netlist $(TARGETS_CASES)/netlist.v \
   --top-def $(TARGETS_CASES)/top.def --partition-lef $(TARGETS_CASES)/partition.lef \
   --partition-setup $(TARGETS_CASES)/setup.tcl --top-setup $(TARGETS_CASES)/setup.tcl \
-  --top-ir-log $(TARGETS_CASES)/ir.log
+  --top-ir-log $(TARGETS_CASES)/ir.log --top-whatif $(WHATIF_CASES)/top.rpt --top-whatif-flat $(WHATIF_CASES)/flat.rpt
 WHATIF_CASES = tests/cases/what-if
 WHATIF_CASE_ARGS = --partition $(WHATIF_CASES)/partition.rpt --top $(WHATIF_CASES)/top.rpt \
   --flat $(WHATIF_CASES)/flat.rpt

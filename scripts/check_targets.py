@@ -7,6 +7,7 @@ import re
 import subprocess
 import sys
 
+from check_what_if import flat_slacks, level_slacks
 from pending import Pending
 
 SLVT_LIMIT_PCT = 28.0
@@ -15,6 +16,11 @@ ASPECT_TOLERANCE_PCT = 1.0
 CHANNEL_LIMIT_UM = 10.0
 START_UTILIZATION = 0.48
 IR_DROP_LIMIT_PCT = 2.0
+# Aims of the top's area and power recovery (design review DR-15 to DR-19): placed cells
+# without taps or fill, the top's own power (sign-off's total less its partitions' runs)
+# and the what-if setup slack at 10% more M2 to M4 capacitance, alone and flat
+TOP_PLACED_CELLS_AIM = 110000
+TOP_OWN_POWER_AIM_MW = 41.2
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*_ASAP7_75t_(R|L|SL|SRAM))\s+\S")
 
@@ -136,6 +142,10 @@ def main():
     parser.add_argument("--top-setup", default="flow/wcb_top/setup.tcl")
     parser.add_argument("--top-ir-log", default="build/checks/ir-top/ir.log",
                         help="log of make ir-top, whose drop stands in for the top's sign-off figure")
+    parser.add_argument("--top-whatif", default="build/what_if/wcb_top.rpt", help="what-if report of the top alone")
+    parser.add_argument("--top-whatif-flat", nargs="+",
+                        default=["build/what_if/flat_func_SS.rpt", "build/what_if/flat_func_FF.rpt"],
+                        help="flat what-if reports")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     try:
@@ -264,6 +274,29 @@ def main():
             checks.add(level, "clock insertion delay", "clock_latency", f"{1000 * latency:.1f} ps", "reported", True)
         except KeyError as error:
             checks.missing(level, "clock insertion delay", "clock_latency", f"figure {error}")
+
+    # Aims of the top's area and power recovery
+    top = reports.get("top")
+    try:
+        placed = figure(top or {}, "placed_cells")
+        checks.add("top", "placed cells, no taps or fill", "placed_cells", f"{placed:,.0f}",
+                   f"<= {TOP_PLACED_CELLS_AIM:,}", placed <= TOP_PLACED_CELLS_AIM)
+    except KeyError as error:
+        checks.missing("top", "placed cells, no taps or fill", "placed_cells", f"figure {error}")
+    try:
+        total, blocks = figure(top or {}, "power_mw"), figure(top or {}, "macro_power_mw")
+        checks.add("top", "own power (total less partitions)", "own_power",
+                   f"{total:.2f} - {blocks:.2f} = {total - blocks:.2f} mW", f"<= {TOP_OWN_POWER_AIM_MW} mW",
+                   total - blocks <= TOP_OWN_POWER_AIM_MW)
+    except KeyError as error:
+        checks.missing("top", "own power (total less partitions)", "own_power", f"figure {error}")
+    try:
+        alone = min(slack for check, _, slack in level_slacks(args.top_whatif) if check == "setup")
+        flat = min(slack for path in args.top_whatif_flat for check, _, slack in flat_slacks(path) if check == "setup")
+        checks.add("top", "what-if setup, alone and flat", "what_if", f"{alone:+.1f} / {flat:+.1f} ps", "> 0 ps",
+                   alone > 0 and flat > 0)
+    except (OSError, ValueError) as error:
+        checks.missing("top", "what-if setup, alone and flat", "what_if", str(error))
 
     checks.show()
 
