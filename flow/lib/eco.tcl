@@ -37,7 +37,7 @@ flow_hook eco_repair
 # A level may mend slew and load limits on the extracted wires first (eco_slew_margin, in
 # percent of the limits), where routing made edges slower than the estimates had them.
 if {[info exists eco_slew_margin]} {
-  repair_slew $eco_slew_margin
+  repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 }
 if {[info exists eco_input_hold]} { input_hold_budget {*}$eco_input_hold }

@@ -4,9 +4,6 @@
 #   clock_leaves  clock leaves whose registers see more clock slew than clock_leaf_slew
 #                 (ps, at the repair corners) move to the centre of their sinks
 #   port_buffers  ports that meet logic with no buffer between get one of port_buffer_cell
-#   slew          slew and load limits mended on the final stage's extracted wires with a
-#                 margin of eco_slew_margin percent; the ECO stage mends them once more
-#                 on this stage's own extraction, since new wires can come out longer
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
@@ -28,7 +25,6 @@ foreach edit $eco_edits {
   switch $edit {
     clock_leaves { set moved [clock_leaf_moves $clock_leaf_slew] }
     port_buffers { set ports [port_buffer_repair $port_buffer_cell] }
-    slew { repair_slew $eco_slew_margin }
     default { error "eco_edits: no edit $edit" }
   }
 }

@@ -228,11 +228,3 @@ proc port_buffer_repair {buffer_cell} {
   return $repaired
 }
 
-# Slew and load limits mended on a routed database with a margin (percent). The new
-# buffers' wires are routed afresh among the old ones and can come out longer than the
-# repair foresaw, so a level may bar its weakest buffers here (eco_slew_barred).
-proc repair_slew {margin} {
-  if {[info exists ::eco_slew_barred]} { set_dont_use [get_lib_cells $::eco_slew_barred] }
-  repair_design -slew_margin $margin
-  if {[info exists ::eco_slew_barred]} { unset_dont_use [get_lib_cells $::eco_slew_barred] }
-}

@@ -72,25 +72,19 @@ set place_density 0.35
 # power: baseline of release 1.0" and the three attempts after it)
 # - No crosstalk cures: the repairs buffered every net into or over a partition for sharp
 #   edges, 92,166 buffers at the routing stage alone, which no limit asks for.
-# - Edges a margin inside the slew limits (percent) on global routes, and on extracted
-#   wires in the ECO edits stage and again in the ECO stage, since without the cures long
-#   nets otherwise left the slew limit after detailed routing. The ECO repairs of slew
-#   use no buffer or inverter under x4, whose new wires among the old ones came out up to
-#   three times as long as the repair foresaw (143 um on M2 and M3 behind a BUFx2).
+# - Edges a margin inside the slew limits (percent) on global routes, and on the extracted
+#   wires of the ECO stage, since without the cures long nets otherwise left the slew
+#   limit after detailed routing.
 # - Every port keeps its buffer, and the store inputs' buffers are delay cells: each store
 #   input needs about 50 ps of hold padding at FF, which one HB4xp67 gives.
 # - The rows within pin_edge_keepout um of the partitions' pin edges are taken out
 #   (flow/wcb_top/floorplan.tcl).
-# - The far round-bus segments, those west of column 1 and east of column 2, run on M6 and
-#   M7, which the kit update's capacitance leaves alone (DR-15).
 set repair_crosstalk 0
 set route_slew_margin 40
 set eco_slew_margin 10
-set eco_slew_barred {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* INVx1_ASAP7_75t_* INVx2_ASAP7_75t_*}
 set port_buffers_stay 1
 set port_buffer_cells {{st_valid st_active* st_data* st_mask* st_addr*} HB4xp67_ASAP7_75t_R}
 set pin_edge_keepout 8.0
-set far_bus_layers {M6-M7 {u_part*/rnd_*} 158.4 466.2}
 
 set setup_margin 0
 
@@ -131,7 +125,7 @@ set eco_setup_margin 10
 # clock_leaf_slew (ps, at SS) joins its sinks' region and moves to their centre.
 # Port buffers: the repair at global route took away the buffers of rd_req_valid[7] and
 # [13], so those ports met logic directly; each such port gets a buffer again.
-set eco_edits {clock_leaves port_buffers slew}
+set eco_edits {clock_leaves port_buffers}
 set clock_leaf_slew 60
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
