@@ -595,9 +595,14 @@ test, and its commit names that reason.
 
 The databases signed off on the installed kit are frozen for the kit update: the
 partition's final stage, as the flow at commit ``07481be`` builds it, and the top's ECO
-stage, as the flow at commit ``cfe5bc7`` builds it (the redesigned grid of ``c735b81``
-and the ECO edits stage of clock leaves and port buffers), both from the frozen RTL with
-8 threads. ``signoff/frozen/`` holds the checksums
+stage, as the flow at commit ``a4c7300`` builds it, both from the frozen RTL with 8
+threads. The top of ``a4c7300`` is the recovered one planned for release 1.1 (records
+"The top's area and power: baseline of release 1.0" and the three attempts after it: no
+crosstalk cures, the rows beside the partitions' pin edges taken out, hold on global
+routes with delay cells, the store inputs' port buffers as delay cells and the store
+entries clocked earlier). Release 1.0 froze the top of ``cfe5bc7`` (the redesigned grid of
+``c735b81`` and the ECO edits stage of clock leaves and port buffers), which its own
+commit ``66813d8`` still rebuilds. ``signoff/frozen/`` holds the checksums
 of their DEF and netlist, and the kit-update ECO stops on any difference.
 
 
