@@ -7,7 +7,8 @@ through it and reported the faults they could show. A second review, after the
 plan was fixed, raised five more cases (R2-1 to R2-5), and the first full sign-off
 twelve more (R3-1 to R3-5 from its verification, R3-6 to R3-12 from its layout), and
 the closure two more (R3-13 and R3-14). The findings on the top's IR drop and release
-gave R4-1 to R4-10, and the first build of record of the new top R4-11. The table keeps each
+gave R4-1 to R4-10, and the first build of record of the new top R4-11. A review of
+the top's area and power after release 1.0 gave DR-15 to DR-19. The table keeps each
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Edge numbers follow the pipeline tables of the
 specification.
@@ -133,6 +134,55 @@ specification.
      - None yet, because the figure is an estimate. The track use is
        measured before the picker's place is settled.
      - first global route of the top
+   * - DR-15
+     - The partitions block M1 to M6, so the top has M6 only in the 149 um
+       spine (about 1,690 tracks a gcell column). The round bus alone is
+       1,729 wires west of the centre, and about 3,300 run east of it with
+       the read return; the what-if miss (-10.8 ps alone, -11.2 ps flat) is
+       on the round bus to ``u_part0``.
+     - high
+     - Open. The recovered top reads +2.7 ps alone and -2.8 ps flat, on the
+       round bus to ``u_part0``. Holding its far segments to M6 and M7, or
+       to M5 and M6, by the router's layer ranges left 140,000 to 172,000
+       router violations, so no segment moved up; listed in
+       ``signoff/pending`` with the three attempts behind it.
+     - global-route layer use and what-if of each attempt (records "The
+       top's area and power: first attempt" to "third attempt"); make
+       what-if
+   * - DR-16
+     - 17,353 hold buffers pad the store entries, which the tree clocks at or
+       after the mean arrival that the store inputs' hold budget counts
+       from; the clock tree stage padded 14,981 ends on estimated arrivals.
+     - high
+     - Hold on global routes, not on the tree's estimates; delay cells in
+       hold repair alone; the store inputs' port buffers are HB4xp67; the
+       entries' clock gates come off one single-load buffer of the tree
+       (in the recovered top they arrive at the mean, 298 to 300 ps at FF
+       against 299.9 ps). 6,482 hold buffers on the store entries (3,537 of
+       them on data paths), 10,199 in all.
+     - hold buffers by endpoint group in each attempt's record
+   * - DR-17
+     - A fixed setup bar either gives margin away or fails at once.
+     - medium
+     - Setup and hold, in sign-off and flat, on both kits, stay within 5 ps
+       of release 1.0's figures or above them; the what-if above 0 binds.
+     - the build of record of the recovered top beside release 1.0 (README)
+   * - DR-18
+     - The top's Liberty is written from the ECO database, so removing
+       repeater chains and moving clock leaves changes its port arcs.
+     - medium
+     - Pins, outline, LEF and port budgets stay. The changed arcs are listed
+       in the integration notes against the 450, 400 and 500 ps budgets.
+     - integration notes, "Timing views of release 1.1"
+   * - DR-19
+     - The store pins are on the west edge and the round band at the
+       centre, so every store bit runs about 300 um wherever the bands go.
+     - medium
+     - The store path keeps its bands and gets no layer range of its own;
+       the repairs size and space its repeaters on global routes, without
+       the crosstalk cures. The other repeaters, the store path's among
+       them, fell from 35,106 to 14,157.
+     - other-repeater count in each attempt's record
    * - Not taken
      - Proposal: give a waiting write the port ahead of reads after two
        cycles, dropping ``rd_ready``, to bound write latency under reads.

@@ -120,13 +120,14 @@ Timing views of release 1.1
 ---------------------------
 
 Release 1.1 keeps the top's pins, outline, abstract LEF and port budgets, but its
-recovered layout (fewer repeaters, delay cells as the store inputs' port buffers, the
-store entries clocked earlier) changes the port arcs of its Liberty views. The table
-compares the views of release 1.0 (commit ``66813d8``) and release 1.1 by port group: the
-worst setup and hold constraint of the inputs over each table, and the outputs' clock to
-output delay at the budgets' 4 fF, as the views state them against the block's clock. The
-margin is the period less the group's budget (450, 400 and 500 ps) less the worst setup
-or delay. ``scripts/port_arcs.py`` wrote it from the SS and FF views of both builds::
+recovered layout (fewer repeaters, delay cells as the store inputs' port buffers, another
+clock tree) changes the port arcs of its Liberty views. The table compares the views of
+release 1.0 (commit ``66813d8``) and of the recovered top (flow commit ``a4c7300``) by port
+group: the worst setup and hold constraint of the inputs over each table, and the
+outputs' clock to output delay at the budgets' 4 fF, as the views state them against the
+block's clock. The margin is the period less the group's budget (450, 400 and 500 ps) less
+the worst setup or delay. ``scripts/port_arcs.py`` wrote it from the SS and FF views of
+both builds::
 
     python3 scripts/port_arcs.py "1.0 SS=OLD/wcb_top_SS.lib" "1.1 SS=build/wcb_top/abstract/wcb_top_SS.lib" ... \
       --period 1111 --budget "st inputs=450" --budget "st outputs=450" \
@@ -136,30 +137,31 @@ or delay. ``scripts/port_arcs.py`` wrote it from the SS and FF views of both bui
 view    group          ports  worst arcs (ps)                 margin to budget (ps)
 ======  =============  =====  ==============================  =====================
 1.0 SS  st inputs      1601   setup 486.0, hold -100.6        +175.0
-1.1 SS  st inputs      1601   setup 518.0, hold -162.9        +143.0
+1.1 SS  st inputs      1601   setup 508.2, hold -157.3        +152.8
 1.0 SS  st outputs     2      clock to output 339.9 to 484.7  +176.3
-1.1 SS  st outputs     2      clock to output 390.5 to 453.2  +207.8
+1.1 SS  st outputs     2      clock to output 344.7 to 452.0  +209.0
 1.0 SS  rd_req inputs  144    setup 375.0, hold -133.5        +336.0
-1.1 SS  rd_req inputs  144    setup 410.6, hold -157.5        +300.4
+1.1 SS  rd_req inputs  144    setup 432.8, hold -172.0        +278.2
 1.0 SS  rd outputs     1073   clock to output 277.9 to 435.0  +176.0
-1.1 SS  rd outputs     1073   clock to output 152.3 to 402.3  +208.7
+1.1 SS  rd outputs     1073   clock to output 161.3 to 409.5  +201.5
 1.0 FF  st inputs      1601   setup 261.2, hold -54.2         +399.8
-1.1 FF  st inputs      1601   setup 284.0, hold -78.0         +377.0
+1.1 FF  st inputs      1601   setup 270.1, hold -76.9         +390.9
 1.0 FF  st outputs     2      clock to output 178.3 to 284.3  +376.7
-1.1 FF  st outputs     2      clock to output 205.9 to 250.8  +410.2
+1.1 FF  st outputs     2      clock to output 198.7 to 246.0  +415.0
 1.0 FF  rd_req inputs  144    setup 183.7, hold -73.0         +527.3
-1.1 FF  rd_req inputs  144    setup 196.6, hold -78.8         +514.5
+1.1 FF  rd_req inputs  144    setup 195.2, hold -86.1         +515.8
 1.0 FF  rd outputs     1073   clock to output 133.6 to 246.6  +364.4
-1.1 FF  rd outputs     1073   clock to output 71.6 to 218.5   +392.5
+1.1 FF  rd outputs     1073   clock to output 75.4 to 218.8   +392.2
 ======  =============  =====  ==============================  =====================
 
-Every group keeps its budget with room at both corners. The store inputs need 32 ps more
-setup at SS, from the delay cells at their pins, and their hold constraint falls by 62 ps
-at SS and 24 ps at FF, so the chip's store driver may change its data earlier after the
-edge. The fastest read output now changes 71.6 ps after the clock at FF (133.6 ps in
-release 1.0): the chip's receiving registers must hold against that, as the budget's
-minimum of 0 ps allows. The binding check of the budgets stays sign-off's setup and hold
-on the top's port paths, which time each port against its budget.
+Every group keeps its budget with room at both corners, 152.8 ps or more at SS. The store
+inputs need 22 ps more setup at SS, from the delay cells at their pins, and their hold
+constraint falls by 57 ps at SS and 23 ps at FF, so the chip's store driver may change its
+data earlier after the edge. The read requests need 58 ps more setup at SS. The fastest
+read output now changes 75.4 ps after the clock at FF (133.6 ps in release 1.0): the
+chip's receiving registers must hold against that, as the budget's minimum of 0 ps
+allows. The binding check of the budgets stays sign-off's setup and hold on the top's
+port paths, which time each port against its budget.
 
 
 Clocks and modes

@@ -6,24 +6,27 @@ worse of SS and FF for hold, in ps. Overflow is the first global route's, in tra
 the derated capacity, with the edges short of real tracks in parentheses.
 Area is the core for runs 001 and 005 and the die for the others. A dash means that the stage was not reached or the figure was not taken.
 
-=====================================  ==========  ==========  ========  =======  ===============  =====  ==============
-run                                    stage       WNS         TNS       hold     overflow         DRC    area (um2)
-=====================================  ==========  ==========  ========  =======  ===============  =====  ==============
-001 partition flow, stand-in           placement   +76.0       0         --       0                --     7,780
-002 top flow, stand-in                 placement   +92.5       0         --       0                --     --
-004 partition route, stand-in          sign-off    +124        0         +6       2,835            0      --
-005 partition route, depth 8           sign-off    +98.2       0         +7.9     22 edges (0)     0      9,113
-009 top placement                      placement   +58.6       0         --       --               --     195,550
-010 partition, depth 15, first full    sign-off    +88.4       0         +4.5     (0)              0      10,708
-011 top, first full                    eco         +10.4       0         +3.9     1,495 (0)        0      195,550
-012 partition, closure                 sign-off    +78.2       0         +10.3    1,137 (0)        0      10,708
-012 top, closure                       sign-off    +13.2       0         +8.9     1,077 (0)        0      195,529
-013 partition, kit update ECO          sign-off    +53.4       0         +10.7    --               0      10,708
-013 top, kit update ECO                sign-off    +15.3       0         +9.7     --               0      195,529
-016 top, grid attempt A                eco         +2.4        0         +10.4    979 (0)          0      195,529
-016 top, grid attempt B                eco         +11.6       0         +10.0    1,154 (0)        0      195,529
-017 top, ECO edits                     eco         +11.6       0         +10.1    --               0      195,529
-=====================================  ==========  ==========  ========  =======  ===============  =====  ==============
+===================================  =========  =====  ===  =====  ============  =======  ==========
+run                                  stage      WNS    TNS  hold   overflow      DRC      area (um2)
+===================================  =========  =====  ===  =====  ============  =======  ==========
+001 partition flow, stand-in         placement  +76.0  0    --     0             --       7,780
+002 top flow, stand-in               placement  +92.5  0    --     0             --       --
+004 partition route, stand-in        sign-off   +124   0    +6     2,835         0        --
+005 partition route, depth 8         sign-off   +98.2  0    +7.9   22 edges (0)  0        9,113
+009 top placement                    placement  +58.6  0    --     --            --       195,550
+010 partition, depth 15, first full  sign-off   +88.4  0    +4.5   (0)           0        10,708
+011 top, first full                  eco        +10.4  0    +3.9   1,495 (0)     0        195,550
+012 partition, closure               sign-off   +78.2  0    +10.3  1,137 (0)     0        10,708
+012 top, closure                     sign-off   +13.2  0    +8.9   1,077 (0)     0        195,529
+013 partition, kit update ECO        sign-off   +53.4  0    +10.7  --            0        10,708
+013 top, kit update ECO              sign-off   +15.3  0    +9.7   --            0        195,529
+016 top, grid attempt A              eco        +2.4   0    +10.4  979 (0)       0        195,529
+016 top, grid attempt B              eco        +11.6  0    +10.0  1,154 (0)     0        195,529
+017 top, ECO edits                   eco        +11.6  0    +10.1  --            0        195,529
+020 top, recovery attempt 1 (a3)     eco        +13.9  0    +10.1  1,898 (0)     0        195,529
+021 top, recovery attempt 2 (a8)     eco        +13.6  0    +10.0  2,555 (0)     0        195,529
+022 top, recovery attempt 3 (a9)     route      --     --   --     2,475 (0)     171,852  195,529
+===================================  =========  =====  ===  =====  ============  =======  ==========
 
 Runs 010 to 013 took the RTL at the freeze commit; 012 and 013 are the frozen databases,
 built by the flow at commit ``07481be``, and their kit-update ECO. Their slack is
@@ -39,3 +42,9 @@ buffers, and the build of record") adds the ECO edits stage of clock leaves and 
 buffers; its database is the frozen top from commit ``cfe5bc7`` on. Record "Release 1.0"
 gives the release runs of commit ``66813d8``, which rebuilt both frozen databases
 exactly.
+
+Runs 020 to 022 are the trial builds of the top's area and power recovery (records "The
+top's area and power: baseline of release 1.0" and "first attempt" to "third attempt"),
+with the ECO stage's own extraction; DRC is the router's count after detailed routing. Run
+021's database is the frozen top from commit ``f9b1f87`` on. Run 022 did not route, and
+its timing is not given.
