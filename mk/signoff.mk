@@ -33,8 +33,9 @@ signoff-partition: signoff-views
 signoff-top: signoff-partition
 	signoff run signoff/wcb_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/wcb_top
 
+# The targets read the what-if reports, so the what-if timing runs first.
 signoff-checks: signoff-top
-	$(SUBMAKE) scan-partition scan-top xcheck write-latency flat-timing ir-top targets what-if equiv-top
+	$(SUBMAKE) scan-partition scan-top xcheck write-latency flat-timing ir-top what-if targets equiv-top
 
 # The updated kit's sign-off configurations. Two sign-off runs of the top do not fit in
 # memory side by side, so the updated kit's top waits for the installed kit's.

@@ -161,6 +161,10 @@ set old_pins [net_pins]
 set eco_setup_options {-skip_pin_swap -skip_gate_cloning -skip_last_gasp}
 set eco_hold_options {-skip_pin_swap -skip_gate_cloning -skip_last_gasp}
 flow_hook eco_repair
+# A level that mends slew in its ECO stage (eco_slew_margin, percent) does so here too: the
+# updated kit's 10% more M2 to M4 capacitance took four of the recovered top's pins to 335
+# ps against the 320 ps limit.
+if {[info exists eco_slew_margin]} { repair_design -slew_margin $eco_slew_margin }
 repair_timing -setup -setup_margin $margin {*}$eco_setup_options
 if {[info exists eco_input_hold]} { input_hold_budget {*}$eco_input_hold }
 repair_hold -hold_margin $hold_margin {*}$eco_hold_options
