@@ -29,31 +29,31 @@ wcb_partition_kit,timed_endpoints,23634
 wcb_partition_kit,wire_length_um,271881
 wcb_top,bench_read_latency_cycles,8
 wcb_top,bench_store_bytes_per_cycle,128
-wcb_top,cell_area_um2,17045.7
+wcb_top,cell_area_um2,10323.8
 wcb_top,core_area_um2,193508
 wcb_top,die_area_um2,195529
 wcb_top,excepted_endpoints,828
 wcb_top,exceptions,14
-wcb_top,hold_slack_ns,0.009911
+wcb_top,hold_slack_ns,0.008047
 wcb_top,max_delays_ns,11.111
 wcb_top,period_ns,1.111
-wcb_top,power_mw,336.631
-wcb_top,setup_slack_ns,0.028699
+wcb_top,power_mw,326.563
+wcb_top,setup_slack_ns,0.029616
 wcb_top,synth_cells,39039
 wcb_top,timed_endpoints,65224
-wcb_top,wire_length_um,3.22026e+06
+wcb_top,wire_length_um,3.13853e+06
 wcb_top_kit,bench_read_latency_cycles,8
 wcb_top_kit,bench_store_bytes_per_cycle,128
-wcb_top_kit,cell_area_um2,17053.9
+wcb_top_kit,cell_area_um2,10332.1
 wcb_top_kit,core_area_um2,193508
 wcb_top_kit,die_area_um2,195529
 wcb_top_kit,excepted_endpoints,828
 wcb_top_kit,exceptions,14
-wcb_top_kit,hold_slack_ns,0.009909
+wcb_top_kit,hold_slack_ns,0.008695
 wcb_top_kit,max_delays_ns,11.111
 wcb_top_kit,period_ns,1.111
-wcb_top_kit,power_mw,337.67
-wcb_top_kit,setup_slack_ns,0.030749
-wcb_top_kit,synth_cells,161607
+wcb_top_kit,power_mw,327.486
+wcb_top_kit,setup_slack_ns,0.038114
+wcb_top_kit,synth_cells,94139
 wcb_top_kit,timed_endpoints,65224
-wcb_top_kit,wire_length_um,3.22026e+06
+wcb_top_kit,wire_length_um,3.13859e+06
