@@ -166,7 +166,13 @@ specification.
      - medium
      - Setup and hold, in sign-off and flat, on both kits, stay within 5 ps
        of release 1.0's figures or above them; the what-if above 0 binds.
-     - the build of record of the recovered top beside release 1.0 (README)
+       The build of record at ``d24fcb0`` reads +29.6 / +8.0 ps in sign-off
+       and +12.9 / +8.8 ps flat on the installed kit, +38.0 / +8.7 and
+       +10.8 / +9.6 ps on the updated kit; the largest loss is 1.9 ps of
+       the top's hold in sign-off.
+     - the build of record of the recovered top beside release 1.0 (record
+       "The recovered top: kit-update slew fix and the build of record",
+       README)
    * - DR-18
      - The top's Liberty is written from the ECO database, so removing
        repeater chains and moving clock leaves changes its port arcs.

@@ -26,6 +26,8 @@ run                                  stage      WNS    TNS  hold   overflow     
 020 top, recovery attempt 1 (a3)     eco        +13.9  0    +10.1  1,898 (0)     0        195,529
 021 top, recovery attempt 2 (a8)     eco        +13.6  0    +10.0  2,555 (0)     0        195,529
 022 top, recovery attempt 3 (a9)     route      --     --   --     2,475 (0)     171,852  195,529
+023 top, build of record             sign-off   +29.6  0    +8.0   --            0        195,529
+023 top, kit update ECO              sign-off   +38.0  0    +8.7   --            0        195,529
 ===================================  =========  =====  ===  =====  ============  =======  ==========
 
 Runs 010 to 013 took the RTL at the freeze commit; 012 and 013 are the frozen databases,
@@ -48,3 +50,9 @@ top's area and power: baseline of release 1.0" and "first attempt" to "third att
 with the ECO stage's own extraction; DRC is the router's count after detailed routing. Run
 021's database is the frozen top from commit ``f9b1f87`` on. Run 022 did not route, and
 its timing is not given.
+
+Run 023 (record "The recovered top: kit-update slew fix and the build of record") is the
+build of record of the recovered top at commit ``d24fcb0``, from a clean checkout, with
+sign-off's slack on both kits; its kit-update ECO lifts the scan enable's case analysis
+for the slew repair.
+

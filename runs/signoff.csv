@@ -44,7 +44,7 @@ wcb_top,timed_endpoints,65224
 wcb_top,wire_length_um,3.13853e+06
 wcb_top_kit,bench_read_latency_cycles,8
 wcb_top_kit,bench_store_bytes_per_cycle,128
-wcb_top_kit,cell_area_um2,10332.1
+wcb_top_kit,cell_area_um2,10332.4
 wcb_top_kit,core_area_um2,193508
 wcb_top_kit,die_area_um2,195529
 wcb_top_kit,excepted_endpoints,828
@@ -52,8 +52,8 @@ wcb_top_kit,exceptions,14
 wcb_top_kit,hold_slack_ns,0.008695
 wcb_top_kit,max_delays_ns,11.111
 wcb_top_kit,period_ns,1.111
-wcb_top_kit,power_mw,327.486
-wcb_top_kit,setup_slack_ns,0.038114
-wcb_top_kit,synth_cells,94139
+wcb_top_kit,power_mw,327.484
+wcb_top_kit,setup_slack_ns,0.038004
+wcb_top_kit,synth_cells,94168
 wcb_top_kit,timed_endpoints,65224
-wcb_top_kit,wire_length_um,3.13859e+06
+wcb_top_kit,wire_length_um,3.13818e+06
