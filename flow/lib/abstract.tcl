@@ -20,6 +20,11 @@ foreach file [glob [file dirname [lindex $sdc_files 0]]/*.sdc] {
 }
 set sdc_files [lmap file $sdc_files { file join $sdc_dir [file tail $file] }]
 
+# The ECO stage comes after the clock tree, as the final stage does, so the views time its
+# clocks as propagated, like the partition's views and those of the kit-update ECO. Without
+# this the top's views of the installed kit were written with ideal clocks, which left the
+# tree's insertion delay out of every arc.
+lappend clocked_stages eco
 open_stage $source_stage
 
 switch $source_stage {
