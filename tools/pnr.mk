@@ -135,10 +135,10 @@ $(T)/eco/eco.odb: $(T)/eco/inputs.md5
 TOP_ALL_VIEWS = $(TOP_VIEWS) $(P)/abstract/wcb_partition_TT.lib
 $(T)/abstract/inputs.md5: $(T)/eco/eco.odb pnr-force
 	$(call pnr_inputs,$< $(TOP_ALL_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/lib/abstract.tcl)
-$(T)/abstract/wcb_top.lef: ABSTRACT_SOURCE = eco
+$(T)/abstract/wcb_top.lef: private ABSTRACT_SOURCE = eco
 $(T)/abstract/wcb_top.lef: $(T)/abstract/inputs.md5
 	$(call pnr_stage,wcb_top,abstract,$(TOP_NETLIST),$(TOP_SDC),SS)
-$(T)/abstract/wcb_top_%.lib: ABSTRACT_SOURCE = eco
+$(T)/abstract/wcb_top_%.lib: private ABSTRACT_SOURCE = eco
 $(T)/abstract/wcb_top_%.lib: $(T)/abstract/inputs.md5 $(T)/abstract/wcb_top.lef
 	$(call pnr_stage,wcb_top,abstract,$(TOP_NETLIST),$(TOP_SDC),$*)
 
