@@ -163,6 +163,38 @@ chip's receiving registers must hold against that, as the budget's minimum of 0 
 allows. The binding check of the budgets stays sign-off's setup and hold on the top's
 port paths, which time each port against its budget.
 
+The table above was written from views with ideal clocks. The top's views of the
+installed kit come from its ECO stage, which the view script did not count among the
+stages after the clock tree, so those views (release 1.0's among them, and the hand-off
+of the build of record at ``d24fcb0``) left the tree's insertion delay out of every arc;
+the partition's views and every view of the updated kit timed the tree as propagated.
+From commit ``47a914d`` on, the top's installed-kit views are propagated too. Arcs then
+count from the edge at the clock pin, so the margin to a budget, which counts from the
+mean arrival at the registers, is the period less the budget less the worst setup less
+the mean arrival for an input, and the period plus the mean arrival less the budget less
+the worst clock to output for an output. The recovered top's views, rebuilt from the
+frozen top with that commit (mean arrival of ``clk`` at the port registers 501.7 ps at
+SS and 305.9 ps at FF, from sign-off's clocks check of the build of record):
+
+======  =============  =====  ==============================  =====================
+view    group          ports  worst arcs (ps)                 margin to budget (ps)
+======  =============  =====  ==============================  =====================
+1.1 SS  st inputs      1601   setup 46.2, hold 388.6          +113.1
+1.1 SS  st outputs     2      clock to output 860.8 to 984.9  +177.8
+1.1 SS  rd_req inputs  144    setup 107.6, hold 370.0         +101.7
+1.1 SS  rd outputs     1073   clock to output 672.7 to 942.4  +170.3
+1.1 FF  st inputs      1601   setup -17.8, hold 268.6         +372.9
+1.1 FF  st outputs     2      clock to output 500.9 to 552.3  +414.6
+1.1 FF  rd_req inputs  144    setup -10.9, hold 250.6         +416.0
+1.1 FF  rd outputs     1073   clock to output 383.6 to 527.2  +389.7
+======  =============  =====  ==============================  =====================
+
+``scripts/port_arcs.py`` gave the arcs; the margins take the mean arrivals above by hand,
+since the script's own margin column assumes ideal clocks. The updated kit's views agree
+with these arcs within 15 ps. Every group keeps its budget, 101.7 ps or more at SS. Release
+1.0's views have not been written again with propagated clocks, so the comparison of the
+two releases in the first table stands on ideal clocks and is to be redone.
+
 
 Clocks and modes
 ================
