@@ -172,28 +172,41 @@ From commit ``47a914d`` on, the top's installed-kit views are propagated too. Ar
 count from the edge at the clock pin, so the margin to a budget, which counts from the
 mean arrival at the registers, is the period less the budget less the worst setup less
 the mean arrival for an input, and the period plus the mean arrival less the budget less
-the worst clock to output for an output. The recovered top's views, rebuilt from the
-frozen top with that commit (mean arrival of ``clk`` at the port registers 501.7 ps at
-SS and 305.9 ps at FF, from sign-off's clocks check of the build of record):
+the worst clock to output for an output. Both releases' views were written again with
+the view script of ``47a914d`` from their frozen tops (release 1.0's from the ECO database
+of its release build, with the same constraints). The mean arrivals of ``clk`` at the
+port registers come from sign-off's clocks check: 473.2 ps at SS and 290.2 ps at FF in
+release 1.0, 501.7 and 305.9 ps in the build of record at ``d24fcb0``.
 
 ======  =============  =====  ==============================  =====================
 view    group          ports  worst arcs (ps)                 margin to budget (ps)
 ======  =============  =====  ==============================  =====================
+1.0 SS  st inputs      1601   setup 24.7, hold 374.9          +163.1
 1.1 SS  st inputs      1601   setup 46.2, hold 388.6          +113.1
+1.0 SS  st outputs     2      clock to output 857.7 to 971.6  +162.6
 1.1 SS  st outputs     2      clock to output 860.8 to 984.9  +177.8
+1.0 SS  rd_req inputs  144    setup 111.1, hold 375.6         +126.7
 1.1 SS  rd_req inputs  144    setup 107.6, hold 370.0         +101.7
+1.0 SS  rd outputs     1073   clock to output 769.4 to 921.7  +162.5
 1.1 SS  rd outputs     1073   clock to output 672.7 to 942.4  +170.3
+1.0 FF  st inputs      1601   setup -15.2, hold 236.2         +386.0
 1.1 FF  st inputs      1601   setup -17.8, hold 268.6         +372.9
+1.0 FF  st outputs     2      clock to output 483.7 to 576.0  +375.2
 1.1 FF  st outputs     2      clock to output 500.9 to 552.3  +414.6
+1.0 FF  rd_req inputs  144    setup 23.6, hold 230.1          +397.2
 1.1 FF  rd_req inputs  144    setup -10.9, hold 250.6         +416.0
+1.0 FF  rd outputs     1073   clock to output 420.5 to 538.0  +363.2
 1.1 FF  rd outputs     1073   clock to output 383.6 to 527.2  +389.7
 ======  =============  =====  ==============================  =====================
 
 ``scripts/port_arcs.py`` gave the arcs; the margins take the mean arrivals above by hand,
-since the script's own margin column assumes ideal clocks. The updated kit's views agree
-with these arcs within 15 ps. Every group keeps its budget, 101.7 ps or more at SS. Release
-1.0's views have not been written again with propagated clocks, so the comparison of the
-two releases in the first table stands on ideal clocks and is to be redone.
+since the script's own margin column assumes ideal clocks. The updated kit's views of the
+recovered top agree with these arcs within 15 ps. Every group keeps its budget, 101.7 ps
+or more at SS. On propagated views the store inputs lose 50 ps of margin at SS and the
+read requests 25 ps, against 22 and 58 ps on the ideal ones, since the recovered top's
+clock arrives 28.5 ps later at SS; the outputs gain 15.2 and 7.8 ps. The fastest read
+output changes 77.7 ps after the mean arrival at FF (130.3 ps in release 1.0), as the
+ideal views showed.
 
 
 Clocks and modes
