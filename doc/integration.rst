@@ -199,8 +199,16 @@ view    group          ports  worst arcs (ps)                 margin to budget (
 1.1 FF  rd outputs     1073   clock to output 383.6 to 527.2  +389.7
 ======  =============  =====  ==============================  =====================
 
-``scripts/port_arcs.py`` gave the arcs; the margins take the mean arrivals above by hand,
-since the script's own margin column assumes ideal clocks. The updated kit's views of the
+``scripts/port_arcs.py`` wrote the table from these views, with each view's mean arrival
+given by ``--arrival`` (commit ``010936a`` had taken the arrivals into the margins by
+hand, to the same figures)::
+
+    python3 scripts/port_arcs.py "1.0 SS=OLD/wcb_top_SS.lib" "1.1 SS=build/wcb_top/abstract/wcb_top_SS.lib" ... \
+      --period 1111 --budget "st inputs=450" --budget "st outputs=450" \
+      --budget "rd_req inputs=400" --budget "rd outputs=500" \
+      --arrival "1.0 SS=473.2" --arrival "1.1 SS=501.7" --arrival "1.0 FF=290.2" --arrival "1.1 FF=305.9"
+
+The updated kit's views of the
 recovered top agree with these arcs within 15 ps. Every group keeps its budget, 101.7 ps
 or more at SS. On propagated views the store inputs lose 50 ps of margin at SS and the
 read requests 25 ps, against 22 and 58 ps on the ideal ones, since the recovered top's

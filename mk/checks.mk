@@ -117,12 +117,15 @@ while read pending code expect; do \
 done < $(1)/cases; exit $$status
 endef
 
-.PHONY: test-targets test-what-if
+.PHONY: test-targets test-what-if test-port-arcs
 test-targets:
 	$(call check_cases,$(TARGETS_CASES),python3 scripts/check_targets.py $(TARGETS_CASE_ARGS))
 
 test-what-if:
 	$(call check_cases,$(WHATIF_CASES),python3 scripts/check_what_if.py $(WHATIF_CASE_ARGS))
+
+test-port-arcs:
+	python3 tests/test_port_arcs.py
 
 # Write and read latency
 # The testbench reaches into the design for the round register and the SRAM ports, and

@@ -4,7 +4,8 @@
 # the partition from synthesis through global placement with its floorplan check and
 # equivalence, the constraints of both levels held to their limits before routing, the
 # updated kit derived and tested against the installed one, the error counts' saturation
-# with the counters preloaded, and the cases of the layout targets and the what-if timing.
+# with the counters preloaded, and the cases of the layout targets, the what-if timing and
+# the port arcs' margins.
 
 CI_DIR = $(BUILD)/ci
 CI_PART_PLACED = $(BUILD)/wcb_partition/place
@@ -35,4 +36,4 @@ ci-early: place-partition synth-top
 
 ci-kit: test-kit
 
-ci-checks: test-targets test-what-if bench-saturation
+ci-checks: test-targets test-what-if test-port-arcs bench-saturation

@@ -6,8 +6,13 @@ worst input setup and hold constraint over the whole table, and the output's clo
 output delay at the load that the budgets assume (4 fF), as the view states them against
 its clock pin. With --period and --budget GROUP=PS it also prints each group's margin
 against its budget: for an input the period less the budget less the worst setup, for an
-output the period less the budget less the worst delay. A view that cannot be read, or a
-group with no arc of the kind it needs, fails."""
+output the period less the budget less the worst delay. Those margins hold for a view
+with ideal clocks. A view with propagated clocks counts its arcs from the edge at the
+clock pin, while a budget counts from the mean arrival at the registers: give that
+arrival with --arrival LABEL=PS, and the margin becomes the period less the budget less
+the worst setup less the arrival for an input, and the period plus the arrival less the
+budget less the worst delay for an output. A view that cannot be read, a group with no
+arc of the kind it needs, or an arrival whose label names no view, fails."""
 
 import argparse
 import bisect
@@ -130,6 +135,8 @@ def main():
     parser.add_argument("views", nargs="+", help="LABEL=FILE of each Liberty view")
     parser.add_argument("--period", type=float, help="clock period in the views' time unit (ps)")
     parser.add_argument("--budget", action="append", default=[], help="GROUP=PS, a group's external budget")
+    parser.add_argument("--arrival", action="append", default=[],
+                        help="LABEL=PS, the mean clock arrival at the registers of a view with propagated clocks")
     args = parser.parse_args()
     budgets = {}
     for item in args.budget:
@@ -137,13 +144,22 @@ def main():
         budgets[group] = float(value)
     rows = []
     try:
+        arrivals = {}
+        for item in args.arrival:
+            label, _, value = item.rpartition("=")
+            arrivals[label] = float(value)
+        labels = [view.partition("=")[0] for view in args.views]
+        unknown = sorted(set(arrivals) - set(labels))
+        if unknown:
+            raise LibertyError(f"--arrival names no view: {', '.join(unknown)}")
         for view in args.views:
             label, _, path = view.partition("=")
+            arrival = arrivals.get(label, 0.0)
             for group, figure in group_figures(read_liberty(path)).items():
                 if "setup" in figure:
-                    worst, text = figure["setup"], f"setup {figure['setup']:.1f}, hold {figure['hold']:.1f}"
+                    worst, text = figure["setup"] + arrival, f"setup {figure['setup']:.1f}, hold {figure['hold']:.1f}"
                 else:
-                    worst, text = figure["delay"], f"clock to output {figure['min delay']:.1f} to {figure['delay']:.1f}"
+                    worst, text = figure["delay"] - arrival, f"clock to output {figure['min delay']:.1f} to {figure['delay']:.1f}"
                 margin = ""
                 if args.period is not None and group in budgets:
                     margin = f"{args.period - budgets[group] - worst:+.1f}"
