@@ -69,7 +69,10 @@ release-top-kit: release-partition-kit release-top
 
 KIT_P = $(P)/kit_eco/kit_eco
 KIT_T = $(T)/kit_eco/kit_eco
-signoff-checks-kit: signoff-top-kit
+# The updated kit's targets read the what-if reports that the installed kit's own checks
+# write, so those checks come first; make -j2 signoff had kept that order only because the
+# updated kit's top sign-off outlasts them.
+signoff-checks-kit: signoff-top-kit signoff-checks
 	python3 scripts/check_banned.py $(KIT_P).v $(KIT_P).def $(KIT_T).v $(KIT_T).def
 	$(SUBMAKE) equiv-partition NETLIST=$(KIT_P).v
 	$(SUBMAKE) equiv-top TOP_EQUIV_NETLIST=$(KIT_T).v
