@@ -172,14 +172,16 @@ specification.
        the top's hold in sign-off.
      - the build of record of the recovered top beside release 1.0 (record
        "The recovered top: kit-update slew fix and the build of record",
-       README)
+       README); release 1.1 read the same sign-off figures under the release
+       bars (record "Release 1.1")
    * - DR-18
      - The top's Liberty is written from the ECO database, so removing
        repeater chains and moving clock leaves changes its port arcs.
      - medium
      - Pins, outline, LEF and port budgets stay. The changed arcs are listed
        in the integration notes against the 450, 400 and 500 ps budgets.
-     - integration notes, "Timing views of release 1.1"
+     - integration notes, "Timing views of release 1.1", from the views that
+       release 1.1 hands off (record "Release 1.1")
    * - DR-19
      - The store pins are on the west edge and the round band at the
        centre, so every store bit runs about 300 um wherever the bands go.

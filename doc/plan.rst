@@ -596,7 +596,7 @@ test, and its commit names that reason.
 The databases signed off on the installed kit are frozen for the kit update: the
 partition's final stage, as the flow at commit ``07481be`` builds it, and the top's ECO
 stage, as the flow at commit ``a4c7300`` builds it, both from the frozen RTL with 8
-threads. The top of ``a4c7300`` is the recovered one planned for release 1.1 (records
+threads. The top of ``a4c7300`` is the recovered one of release 1.1, commit ``010936a`` (records
 "The top's area and power: baseline of release 1.0" and the three attempts after it: no
 crosstalk cures, the rows beside the partitions' pin edges taken out, hold on global
 routes with delay cells, the store inputs' port buffers as delay cells and the store

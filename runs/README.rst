@@ -28,6 +28,8 @@ run                                  stage      WNS    TNS  hold   overflow     
 022 top, recovery attempt 3 (a9)     route      --     --   --     2,475 (0)     171,852  195,529
 023 top, build of record             sign-off   +29.6  0    +8.0   --            0        195,529
 023 top, kit update ECO              sign-off   +38.0  0    +8.7   --            0        195,529
+024 top, release 1.1                 sign-off   +29.6  0    +8.0   --            0        195,529
+024 top, release 1.1, kit update     sign-off   +38.0  0    +8.7   --            0        195,529
 ===================================  =========  =====  ===  =====  ============  =======  ==========
 
 Runs 010 to 013 took the RTL at the freeze commit; 012 and 013 are the frozen databases,
@@ -56,3 +58,6 @@ build of record of the recovered top at commit ``d24fcb0``, from a clean checkou
 sign-off's slack on both kits; its kit-update ECO lifts the scan enable's case analysis
 for the slew repair.
 
+Run 024 (record "Release 1.1") gives the release runs of commit ``010936a`` under the
+release bars, which rebuilt both frozen databases exactly and read the same sign-off
+figures as run 023.
