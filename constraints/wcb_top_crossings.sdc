@@ -15,6 +15,14 @@ set sta_preset_clear_arcs_enabled 1
 # output port counts its output delay, the ready falls before the neighbour's
 # next edge when the reset falls just after an edge. Release is synchronized, so
 # removal and hold are not timed.
+#
+# The synchronizers' outputs thus fall at any time in a cycle. They reach only the
+# ready ports and the first plain flop after each synchronizer, which takes the fall
+# at its D with no logic between. That flop acts as a synchronizer stage for the
+# assertion: it can take the fall one edge late or go metastable, and it has a whole
+# cycle to settle before the second flop, the partitions' reset register and the ring
+# node's stop read it. The same bound covers this path, and make reset-fanout holds
+# the netlist to having no other register behind the outputs.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]

@@ -86,6 +86,19 @@ targets:
 	python3 scripts/check_targets.py $(TARGETS_ARGS) > $(CHECKS_DIR)/targets.rpt; \
 	  status=$$?; cat $(CHECKS_DIR)/targets.rpt; exit $$status
 
+# Reset synchronizer fan-out
+# Each synchronizer output may reach the ready ports through logic and its own domain's
+# first plain flop directly, and nothing else. RESET_FANOUT_NETLIST names another netlist
+# of the top, for example the routed one with its scan flops and buffers.
+RESET_FANOUT_NETLIST ?= $(BUILD)/wcb_top/synth/synth.v
+
+.PHONY: reset-fanout
+reset-fanout: $(RESET_FANOUT_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_reset_fanout.py $< --top wcb_top --liberty '$(CHECK_LIBERTY)' \
+	  --blackbox wcb_partition > $(CHECKS_DIR)/reset-fanout.rpt; \
+	  status=$$?; cat $(CHECKS_DIR)/reset-fanout.rpt; exit $$status
+
 # Cases of the layout targets and the what-if timing
 # Each folder under tests/cases holds small inputs and a list of cases. A case names a
 # pending list, the exit status that the check must give with it and a line it must print.
@@ -145,6 +158,25 @@ write-latency:
 	@grep -E '^LATENCY|^SIM EXIT' $(LATENCY_DIR)/run.log | head -80
 	@grep -q '^SIM EXIT 0$$' $(LATENCY_DIR)/run.log && \
 	  test "$$(grep -E '^LATENCY (PASS|FAIL)' $(LATENCY_DIR)/run.log | tail -1)" = "LATENCY PASS"
+
+# Ring reset alone
+# The testbench stands for both neighbours of the ring node and resets the ring alone in
+# mid-traffic at six phases of a ring cycle, with the next node ready, stalled and
+# toggling. RING_RESET_RTL names another RTL folder, as for the write latency.
+RING_RESET_RTL ?= rtl
+RING_RESET_DIR = $(CHECKS_DIR)/ring-reset$(if $(filter-out rtl,$(RING_RESET_RTL)),-$(notdir $(patsubst %/,%,$(dir $(RING_RESET_RTL)))))
+RING_RESET_SOURCES = $(RING_RESET_RTL)/wcb_pkg.sv $(filter-out $(RING_RESET_RTL)/wcb_pkg.sv,$(wildcard $(RING_RESET_RTL)/*.sv)) \
+  $(wildcard tb/sram/*.sv) $(wildcard tb/cells/*.sv) tests/ring_reset_tb.sv
+
+.PHONY: ring-reset
+ring-reset:
+	@test -f $(RING_RESET_RTL)/wcb_top.sv || { echo "ring-reset: $(RING_RESET_RTL)/wcb_top.sv does not exist"; exit 1; }
+	@rm -rf $(RING_RESET_DIR) && mkdir -p $(RING_RESET_DIR)
+	@printf '%s\n' $(RING_RESET_SOURCES) > $(RING_RESET_DIR)/files.f
+	$(call check_sim,$(RING_RESET_DIR)/files.f,ring_reset_tb,$(RING_RESET_DIR)/run.log)
+	@grep -E '^RING RESET|^SIM EXIT' $(RING_RESET_DIR)/run.log | head -100
+	@grep -q '^SIM EXIT 0$$' $(RING_RESET_DIR)/run.log && \
+	  test "$$(grep -E '^RING RESET (PASS|FAIL)' $(RING_RESET_DIR)/run.log | tail -1)" = "RING RESET PASS"
 
 # The top's static IR drop, with each partition's power (from its own sign-off run) drawn
 # through the top's vias onto its M6 straps. It stands in for sign-off's ir check at the top

@@ -2,11 +2,14 @@
 // rest with the hop count reduced by one. CONTROL and INJECT live here. An access
 // to a core-domain register is handed to the core clock by a request toggle and
 // answered by an acknowledge toggle, and the head packet waits for the answer.
+// One edge before its reset, the node stops taking and moving packets and starting
+// core accesses, so that what it took during the reset is dropped whole.
 module wcb_ring_node
   import wcb_pkg::*;
 (
   input  logic                   ring_clk,
   input  logic                   ring_rst_n,
+  input  logic                   ring_rst_early_n,
 
   input  logic                   ring_in_valid,
   output logic                   in_ready_q,
@@ -64,7 +67,7 @@ module wcb_ring_node
   logic [RING_BITS-1:0]    result;
 
   // Input skid
-  assign push = ring_in_valid & in_ready_q;
+  assign push = ring_in_valid & in_ready_q & ring_rst_early_n;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge ring_clk) begin
@@ -117,7 +120,7 @@ module wcb_ring_node
       req_set <= 1'b0;
     end else if (pop) begin
       req_issued <= 1'b0;
-    end else if (local_access && core_register && !req_issued && core_quiet) begin
+    end else if (ring_rst_early_n && local_access && core_register && !req_issued && core_quiet) begin
       req_toggle <= ~req_toggle;
       req_issued <= 1'b1;
       req_write <= packet_write;
@@ -185,7 +188,7 @@ module wcb_ring_node
 
   // Output stage
   assign head_ready = (count != 2'd0) & (~local_access | ~core_register | core_answered);
-  assign pop = head_ready & (~ring_out_valid | ring_out_ready);
+  assign pop = head_ready & (~ring_out_valid | ring_out_ready) & ring_rst_early_n;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin

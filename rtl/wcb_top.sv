@@ -43,7 +43,7 @@ module wcb_top
   logic                   core_rst_n;
   logic                   part_rst_n;
   logic                   ring_rst_sync_n;
-  logic                   ring_rst_unused_n;
+  logic                   ring_rst_early_n;
   logic                   ring_domain_rst_n;
 
   // Write path
@@ -113,7 +113,6 @@ module wcb_top
 
   // Ring
   logic                   ring_ready;
-  logic                   ring_in_taken;
   logic                   ring_corr_en;
   logic [4:0]             ring_drain_threshold;
   logic [3:0]             ring_inj_bank;
@@ -154,7 +153,7 @@ module wcb_top
     .clk(ring_clk),
     .rst_in_n(ring_rst_n),
     .rst_sync_n(ring_rst_sync_n),
-    .rst_delay_n(ring_rst_unused_n),
+    .rst_delay_n(ring_rst_early_n),
     .rst_domain_n(ring_domain_rst_n)
   );
 
@@ -163,11 +162,11 @@ module wcb_top
   assign rd_ready = read_ready & rst_sync_n;
   assign ring_in_ready = ring_ready & ring_rst_sync_n;
 
-  // The ring node takes a packet on its own ready register, which its reset clears only
-  // two edges after ring_in_ready falls, so it is shown valid only while the port is ready.
-  // The store and read ports need no such mask, because what they take in those edges is
-  // flushed by core_rst_n before it reaches a bank or a response.
-  assign ring_in_taken = ring_in_valid & ring_in_ready;
+  // The synchronizers' outputs reach only the ready ports and their first plain flops.
+  // They fall asynchronously, and a register that took one through logic could see it
+  // change inside its setup and hold window. The store and read ports take on their ready
+  // registers and core_rst_n flushes what they take, and the ring node stops on the first
+  // flop of its reset.
 
   // Store port
   wcb_store_port u_store_port (
@@ -325,7 +324,8 @@ module wcb_top
   wcb_ring_node u_ring_node (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_domain_rst_n),
-    .ring_in_valid(ring_in_taken),
+    .ring_rst_early_n(ring_rst_early_n),
+    .ring_in_valid(ring_in_valid),
     .in_ready_q(ring_ready),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
