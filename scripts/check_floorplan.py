@@ -205,6 +205,7 @@ def main():
             fail(f"flop {name} is not in a scan chain")
     chained = []
     lengths = []
+    ends = []
     repeaters = {n for n, c in design["components"].items() if re.match(r"(BUF|INV|CKINV|HB)", c["master"])}
 
     def reach(net):
@@ -224,12 +225,14 @@ def main():
                     todo.append(net_of[(inst, "Y")])
         return sinks, ports
 
-    for scan_in, scan_out in re.findall(r"\{(\S+) \{port (\S+)\} \S+\}", setup["scan_chains"]):
+    for index, (scan_in, scan_out) in enumerate(re.findall(r"\{(\S+) \{port (\S+)\} \S+\}", setup["scan_chains"])):
         net = port_net.get(scan_in)
         count = 0
         while net is not None:
             sinks, ports = reach(net)
             if scan_out in ports and not sinks:
+                if count:
+                    ends.append((index, scan_in, chained[-count], chained[-1], scan_out))
                 break
             if len(sinks) != 1:
                 fail(f"chain from {scan_in} branches or stops at net {net} ({len(sinks)} scan inputs)")
@@ -249,8 +252,45 @@ def main():
         fail(f"chain lengths {lengths} are not balanced")
     se = port_net.get(setup["scan_enable_port"])
 
+    # chain ends beside the test pins
+    style = setup.get("scan_order_style")
+    end_lines = []
+    if style is None:
+        fail("setup gives no scan_order_style")
+    elif style != "bands":
+        end_lines.append(f"scan chain ends not bounded for style {style}")
+    else:
+        # Timing-driven placement moves a band's westmost flop east, so allow an eighth of the core width.
+        allowance = core_w / 8
+
+        # row start at a height, east of the north-west macros and their halo
+        def west_reach(lly, ury):
+            edges = [box[2] + halo for box in boxes
+                     if (box[0] + box[2]) / 2 < centre and lly < box[3] + halo and ury > box[1] - halo]
+            return max(edges, default=core_llx)
+
+        for index, scan_in, first, last, scan_out in ends:
+            parts = []
+            for port, flop, role in ((scan_in, first, "first"), (scan_out, last, "last")):
+                comp = design["components"].get(flop)
+                pin = design["pins"].get(port)
+                if comp is None or comp["place"] is None or pin is None or pin["at"] is None:
+                    fail(f"scan chain {index} {role} flop {flop} or pin {port} has no location")
+                    continue
+                w, h = sizes[comp["master"]]
+                llx, lly = comp["place"][0] / dbu, comp["place"][1] / dbu
+                pin_x = pin["at"][0] / dbu
+                east = llx + w / 2 - pin_x
+                bound = west_reach(lly, lly + h) + allowance - pin_x
+                parts.append(f"{role} flop {east:.2f} um east of {port} (bound {bound:.2f})")
+                if east > bound:
+                    fail(f"scan chain {index} {role} flop {flop} lies {east:.2f} um east of {port}, over the bound of {bound:.2f} um")
+            end_lines.append(f"scan chain {index} ends: " + ", ".join(parts))
+
     print(f"core {core_w:.2f} x {core_h:.2f} um, aspect {aspect:.2f}, utilization {utilization:.3f}")
     print(f"macros {len(macros)}, pins {len(design['pins'])}, scan chains {lengths}")
+    for line in end_lines:
+        print(line)
     for message in failures[:40]:
         print("FAIL", message)
     if len(failures) > 40:

@@ -102,7 +102,7 @@ proc inst_centre {inst} {
 # going east in the lower band and back west in the upper one, so that it starts and ends
 # at the west edge, where the test ports are.
 proc scan_order {flops chain_count} {
-  set by_height [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[inst_centre $inst] }]]
+  set by_height [lsort -integer -index 2 [lmap inst $flops { list $inst {*}[inst_centre $inst] }]]
   set bands [expr {2 * $chain_count}]
   set total [llength $by_height]
   set chains {}
