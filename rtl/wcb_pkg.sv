@@ -11,9 +11,8 @@ package wcb_pkg;
   localparam int ROW_BYTES = 8;
   localparam int CHECK_BITS = 8;
 
-  // Combining entries per bank, 8 to 16. The credit loop is 7 cycles, so 8 is the floor,
-  // and 15 brings the partition nearest its planned 22,000 cells.
-  localparam int COMBINE_DEPTH = 15;
+  // Combining entries per bank. The credit loop is 7 cycles, so 8 keeps one credit spare.
+  localparam int COMBINE_DEPTH = 8;
   localparam int IDLE_DRAIN_CYCLES = 16;
 
   localparam int RING_BITS = 48;

@@ -18,9 +18,13 @@ foreach strap $grid_straps {
     if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
       set offset [expr {$block_strap_phase - [ord::dbu_to_microns [$core yMin]]}]
     } else {
+      # The pitch given is the least one, and the straps take the densest pitch that
+      # repeats exactly over a column pitch, so that every column sees the same pattern.
       set offset [expr {$block_centre_phase - [ord::dbu_to_microns [$core xMin]]}]
-      set repeats [expr {$column_pitch / $pitch}]
-      if {abs($repeats - round($repeats)) > 1e-6} { error "$layer pitch $pitch does not divide the column pitch" }
+      set repeats [expr {floor($column_pitch / $pitch + 1e-6)}]
+      if {$repeats < 1} { error "$layer pitch $pitch exceeds the column pitch" }
+      set pitch [expr {$column_pitch / $repeats}]
+      puts [format "power grid: %s straps every %.4f um, %d pairs a column" $layer $pitch [expr {int($repeats)}]]
     }
     set offset [expr {$offset - floor($offset / $pitch) * $pitch}]
     add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -starts_with POWER

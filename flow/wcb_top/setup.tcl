@@ -34,8 +34,9 @@ set route_adjustment 0.15
 
 # power grid: M8 and M9 carry the mesh from the bumps, M7 crosses the partitions
 # M8 and M9 carry no signals, so they are as dense as the wide-metal spacing of 1 um
-# allows. M8 pairs follow the partitions' 4.32 um supply straps, and 32 M9 pairs fit one
-# partition column pitch of 153.792 um. "blocks" takes the offset from the partitions.
+# allows. M8 pairs follow the partitions' 4.32 um supply straps. An M9 pair needs 4.804 um,
+# and the grid takes the densest pitch above that which divides the partition column pitch
+# (29 pairs in 141.696 um). "blocks" takes the offset from the partitions.
 set grid_pin_layers {M9}
 set grid_straps {
   {M5 0.12 2.16 1.08}
