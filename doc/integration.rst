@@ -2,8 +2,8 @@
 Mahanadi-WCB integration notes
 ==============================
 
-``wcb_top`` is a hard block of 625.37 by 312.66 um in ASAP7. It holds eight copies of
-the partition ``wcb_partition`` (146.34 by 73.17 um), ``u_part0`` to ``u_part3`` above a
+``wcb_top`` is a hard block of 580.01 by 289.98 um in ASAP7. It holds eight copies of
+the partition ``wcb_partition`` (135.00 by 67.50 um), ``u_part0`` to ``u_part3`` above a
 horizontal spine and ``u_part4`` to ``u_part7`` mirrored below it, and the top's own logic
 sits in the spine. The store port comes in on the west edge and the read port leaves on
 the east edge. The register ring, both clocks and both resets enter on the north edge over
@@ -114,7 +114,14 @@ reset synchronizer's output, so ``rst_n`` reaches ``st_ready`` and ``rd_ready``,
 budget of their own. Instead, the path from each reset pin to its ready output, output
 budget included, is bounded to one period of its domain, so a ready falls before the
 neighbour's next edge even when the reset falls just after an edge. Release is
-synchronized inside, so removal and hold are not timed.
+synchronized inside, so removal and hold are not timed. The top's crossing constraints
+give the reason for these bounds.
+
+Because the readies fall asynchronously with their reset pins, a neighbour's register
+that samples one can see it change at any time in the first cycle of the reset. The
+previous ring node samples ``ring_in_ready`` as it falls, so it can keep a packet that
+this node took at the fall and sends on. A ring reset must therefore be applied to every
+node of the ring together.
 
 Timing views of release 1.1
 ---------------------------
@@ -271,7 +278,8 @@ full list is in the interface specification, section Resets.
      - responses of earlier reads may still appear at A1 and A2, and are correct.
        ``rd_rsp_valid`` is 0 from A3 and ``st_idle`` is 1 from A3
      - ``ring_out_valid`` may offer a packet until the third ring edge after the fall,
-       and is 0 from that edge
+       or the fourth when the fall lies in the first edge's setup and hold window, and is
+       0 from that edge
    * - cleared
      - stores not yet written, reads in flight, combining entries (credits refilled),
        CORR_COUNT, UNCORR_COUNT, LAST_ERROR, a running clear, armed injections
@@ -349,9 +357,10 @@ Bits     Field      Meaning
 
 The node performs a packet whose hop and done are both 0, sets done and sends it on with
 hop 0. It passes any other packet with its hop reduced by one. Passing packets and
-accesses to ring registers take one ring cycle when ``ring_out_ready`` is 1. An access to a
-core register holds the packet until the core side answers, at most 8 ring cycles, and the
-core side answers even while the core is in reset.
+accesses to ring registers take two ring cycles when ``ring_out_ready`` is 1, so a packet
+taken at ring edge n is offered on ``ring_out`` from edge n+1. An access to a core register
+holds the packet until the core side answers, at most 8 ring cycles, and the core side
+answers even while the core is in reset.
 
 =======  ============  ======  ======  ===================================================
 Address  Name          Domain  Access  Fields (reset value)
@@ -433,7 +442,7 @@ top        M5      vertical    0.12        2.16        spine straps
 top        M6      horizontal  0.288       4.32        spine straps
 top        M7      vertical    0.544       10.8        straps, over a partition from its outline
 top        M8      horizontal  1.152       4.32        mesh, above the partitions' M6 straps
-top        M9      vertical    1.402       4.806       mesh, the block's supply pins
+top        M9      vertical    1.402       4.886       mesh, the block's supply pins
 =========  ======  ==========  ==========  ==========  ======================================
 
 The pitch is that of one net's straps. The static IR-drop limit is 2% of the supply on

@@ -127,7 +127,7 @@ from lane 3 and bytes 5 and 6 come from lane 17.
 Credits and st_ready
 --------------------
 
-Each bank has ``COMBINE_DEPTH`` combining entries, 15 in this build, and the
+Each bank has ``COMBINE_DEPTH`` combining entries, 8 in this build, and the
 picker holds one credit per entry. A round takes one credit in each bank that
 it writes. The partitions return credits as described under Partition ports.
 At every edge, for every bank::
@@ -213,7 +213,7 @@ N_rmw        the write of another entry's read-modify-write at the counted
 N_lower      writes of lower-numbered full entries at the counted edges, at
              most L + N_later. L is the number of lower-numbered entries of
              the bank that are allocated at edge M, at most COMBINE_DEPTH - 1
-             = 14. N_later is the number of rounds to the bank that the picker
+             = 7. N_later is the number of rounds to the bank that the picker
              issues from edge I + 1 to edge W - 6
 ===========  ===================================================================
 
@@ -225,7 +225,7 @@ full after this one still goes first if it has a lower number. Each lower
 entry is written at most once with what it holds at M, and every further write
 of a lower entry needs a later round to fill it, which gives the bound L +
 N_later. When the picker sends no later round to the bank before the write,
-N_lower is at most 14. A stream of later full rows, on the other hand, takes
+N_lower is at most 7. A stream of later full rows, on the other hand, takes
 the lower entries again as their writes free them, so once reads have left
 several full entries waiting, the highest of them waits for as long as the
 stream lasts. For example, when reads hold a bank while six unit-stride warps
@@ -307,8 +307,9 @@ before that cycle has merged into its combining entry and no store or clear
 warp is held in the skid, intake, picker or round pipeline. A store taken at
 an edge makes it 0 from that edge. When a warp with one picker cycle is taken
 at edge e into an empty pipeline and no other follows, ``st_idle`` is 1 again
-by edge e+6 if its banks have credits. Its value around a reset is given under
-Resets.
+by edge e+6 if its banks have credits. In general, once no further store is
+taken, ``st_idle`` is 1 by the edge after the last round of the taken stores
+merges. Its value around a reset is given under Resets.
 
 A testbench scoreboard can keep, for each byte, the values of the rounds not
 yet known to be visible, accept any value allowed by rules 1 to 3, and narrow
@@ -355,8 +356,9 @@ flight, and due entries take turns, starting after the entry that started
 last. A round whose row has no entry takes the lowest-numbered free entry of
 its bank, and the next read-modify-write takes the lowest-numbered due entry
 above the one that started last, or the lowest-numbered due entry when none
-is above it. For example, partial rows that open entries 0 to 3 one cycle
-apart and then stay idle are written in that order. The row is read,
+is above it or when none has started since the core reset. For example,
+partial rows that open entries 0 to 3 one cycle apart and then stay idle are
+written in that order. The row is read,
 corrected, laid under the entry's bytes, encoded and written. An entry that a
 round fills during its read-modify-write is still written by it. A
 read-modify-write corrects single-bit errors whatever the correction enable
@@ -389,23 +391,23 @@ by at most one edge. A bank that is read at every edge therefore never drains.
 Let M be the last edge at which a round merges into bank b. Every partial
 entry of the bank has been written by edge::
 
-    M + 6 * COMBINE_DEPTH + 1 + R  =  M + 91 + R
+    M + 6 * COMBINE_DEPTH + 1 + R  =  M + 49 + R
 
 where R is the number of reads of bank b that the partition takes after edge
-M. This holds for every drain threshold. The worst case is a bank whose 15
+M. This holds for every drain threshold. The worst case is a bank whose 8
 entries are all partial at M, because reads have held its port until then.
 If one of them was captured for its write at M and a round merged into it at
 the same edge, it needs a second read-modify-write, which gives the extra
-edge. Fifteen partial entries that are all due at M are written by M + 90.
+edge. Eight partial entries that are all due at M are written by M + 48.
 
 At the top, ``st_idle`` rises no earlier than edge M, and a read taken at edge
 a reaches the partition at edge a + 2. So if no store has been taken since
 ``st_idle`` rose at edge E, every partial entry of bank b has been written by
-edge E + 91 + R, with R counting the reads of bank b taken from edge E - 1 on.
-For example, twelve partial rows that one warp leaves in a bank, merged at
-edges M - 11 to M, are written at edges M + 11, M + 17 and so on to M + 77
-when no reads come. The first row's idle time runs out at M + 5, and from then
-on the port sets the pace, one row every six edges.
+edge E + 49 + R, with R counting the reads of bank b taken from edge E - 1 on.
+For example, five partial rows that one warp leaves in a bank, merged at
+edges M - 4 to M, are written at edges M + 18, M + 24 and so on to M + 42
+when no reads come. The first row's idle time runs out at M + 12, and from
+then on the port sets the pace, one row every six edges.
 
 
 Ring
@@ -436,9 +438,12 @@ field with the register value. A write keeps its data. Every other packet is
 sent on with its hop count reduced by one, modulo 16, and its other fields
 unchanged. Packets leave in the order in which they arrived.
 
-Passing packets and accesses to ring-domain registers go through in one ring
-cycle when ``ring_out_ready`` is 1. An access to a core-domain register holds
-the packet in the node until the core side has answered, which takes at most
+Passing packets and accesses to ring-domain registers go through in two ring
+cycles when ``ring_out_ready`` is 1. A packet taken at ring edge n is offered on
+``ring_out`` from edge n+1. The node performs an access to a ring-domain
+register at the ring edge at which it moves the packet to its output register,
+one edge after taking it at the earliest. An access to a core-domain register
+holds the packet in the node until the core side has answered, which takes at most
 8 ring cycles. The node has a two-entry input buffer, so while the head packet
 waits it takes one more packet and then holds ``ring_in_ready`` at 0 until
 the head leaves. The core side answers also while the core is in reset, so
@@ -495,9 +500,9 @@ report in one cycle it takes the lowest-numbered bank. Nothing clears the
 counts or LAST_ERROR but a core reset.
 
 An event of a read-port read is in the counts before its response is on
-``rd_rsp_*``. The event of a read-modify-write is in the counts two edges
-after its write, so every event of a drain is counted two edges after the
-drain time given in section Drain time.
+``rd_rsp_*``. The event of a read-modify-write is in the counts no later than
+two edges after its write, so every event of a drain is counted by two edges
+after the drain time given in section Drain time.
 
 Error injection
 ---------------
@@ -544,8 +549,8 @@ A clear takes about 270 core cycles, longer when read-modify-writes are in
 flight. A start written while a clear is busy is ignored. Stores taken before
 the readies fell are overwritten with zeros. Reads taken before the readies
 fell see none of the clear. Events from read-modify-writes already in flight
-are counted as usual. An armed injection hits the first clear write of its
-bank.
+are counted as usual. An armed injection hits the next write of its bank,
+which is a clear write unless a drain of that bank writes first.
 
 
 Where requests meet
@@ -581,12 +586,13 @@ several error events in one cycle           all are counted, LAST_ERROR takes th
 Resets
 ======
 
-Each reset is asserted asynchronously and released synchronously. While a
-domain is in reset, none of its ports takes a transfer. ``st_ready`` and
-``rd_ready`` are 0 at every edge at which ``rst_n`` is 0, and
-``ring_in_ready`` is 0 at every ring edge at which ``ring_rst_n`` is 0, over a
-combinational path whose delay the constraints bound. The readies stay 0 until
-the synchronous reset has ended everywhere in their domain.
+Each reset is asserted asynchronously, released synchronously, and must be
+held low over at least one edge of its clock. While a domain is in reset, none
+of its ports takes a transfer. ``st_ready`` and ``rd_ready`` are 0 at every
+edge at which ``rst_n`` is 0, and ``ring_in_ready`` is 0 at every ring edge at
+which ``ring_rst_n`` is 0, over a combinational path whose delay the
+constraints bound. The readies stay 0 until the synchronous reset has ended
+everywhere in their domain.
 
 Core reset alone
 ----------------
@@ -627,19 +633,32 @@ E5 and is handled normally. In simulation E0 is the first edge at which
 Ring reset alone
 ----------------
 
+Let F1 be the first ring edge after ``ring_rst_n`` falls, and F2, F3 and F4
+the edges after it. When the fall lies inside the setup and hold window of F1,
+the node can act on it at F1 or only at F2, and the table says "late" for the
+second case.
+
 ==================  ==============================================================
 Item                During and after the ring reset
 ==================  ==============================================================
 ring_in_ready       0 from the fall of ring_rst_n
-ring_out_valid      may still offer a packet until the third ring edge after
-                    ring_rst_n falls, and is 0 from that edge
-packets in node     dropped. A write that such a packet carried to a core-domain
-                    register may or may not have taken effect
+packets sent on     the node's head packet can still move to ring_out at F1, and
+                    also at F2 when late. It is a packet taken before F1 or, at F2
+                    only, one taken at F1 with no packet ahead of it
+packets dropped     every other packet that the node holds or takes. A write
+                    that a dropped packet carried to a core-domain register may
+                    or may not have taken effect, and no core access starts
+                    after F2
+ring_out_valid      may offer a packet until F3, or F4 when late, and is 0 from
+                    that edge
 CONTROL, INJECT     return to their reset values, and the core uses them within
                     4 ring cycles and 4 core cycles
 core                keeps running, with counts, LAST_ERROR, a running clear and
                     armed injections unchanged. The reset arms no injection
 ==================  ==============================================================
+
+A packet offered on ``ring_in`` at the fall is therefore either sent on whole
+or dropped, and ``ring_out`` carries no packet that was not offered.
 
 Counting from the first ring edge at which the synchronizer samples
 ``ring_rst_n`` high as R0, ``ring_in_ready`` rises at ring edge R4. The first

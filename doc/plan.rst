@@ -40,18 +40,21 @@ Levels and sizes
 Level        Module             Copies  Planned cells                  Macros
 ===========  =================  ======  =============================  ============================================
 top          ``wcb_top``        1       39,300 of its own              8 partitions
-partition    ``wcb_partition``  8       22,100 each, at depth 15       2 ``fakeram_256x64``, 2 ``fakeram7_256x32``
+partition    ``wcb_partition``  8       16,600 each, at depth 8        2 ``fakeram_256x64``, 2 ``fakeram7_256x32``
 ===========  =================  ======  =============================  ============================================
 
 Both figures are synthesized cells (section Planned sizes from the first
-synthesis). The block has 32 SRAMs. The top saves flops by leaving lane data in the skid head
+synthesis). The synthesis of this build gives 16,656 cells for the partition,
+with 4,211 flops and 163 clock gates, and 39,643 for the top's own logic. The
+block has 32 SRAMs. The top saves flops by leaving lane data in the skid head
 instead of copying it into the intake register.
 
-The sizing parameter is ``COMBINE_DEPTH``, the combining entries per bank,
-with a range of 8 to 16 and a value of 15 in this build. Its floor of 8 comes
-from the credit loop (section Credit loop). It sets most of the partition's
-area. An entry has 98 flops, so the combining buffers of a partition hold
-1,578 flops at depth 8 and 2,950 at depth 15, and the partition about 5,600.
+The sizing parameter is ``COMBINE_DEPTH``, the combining entries per bank.
+The requirements plan 8 and accept 4 to 16, and the build uses 8, which meets
+every figure stated in these documents and keeps one credit spare over the
+7-cycle credit loop (section Credit loop). The depth sets most of the
+partition's area. An entry has 98 flops, so at depth 8 the combining buffers
+of a partition hold 1,578 of its 4,211 flops.
 
 Neither level is padded or cut to meet an estimate. The first synthesis sets
 the planned size of both levels.
@@ -72,16 +75,16 @@ read path 2,400, ring 300) and of the intake's 496 lane-pair comparators gave
 ===========  ============  ===================================================
 Depth        Partition     Note
 ===========  ============  ===================================================
-8            16,587        first synthesis, 4,208 flops
+8            16,587        first synthesis, 4,208 flops, the value of the build
 12           19,861
-15           22,128        nearest the planned 22,000, the value of the build
+15           22,128        nearest the estimate of 22,000
 16           22,986        the top of the range
 ===========  ============  ===================================================
 
-At depth 8 the partition came to 75% of its estimate, so we raised the depth
-to the value that brings it nearest the plan. A deeper buffer also leaves more
-credits spare for writes that reads delay. The partition's planned size is
-therefore 22,100 cells at depth 15.
+At depth 8 the partition came to 75% of its estimate. The estimate was too
+high, and logic added only to reach a size is outside the requirements, so
+the build takes the planned depth of 8. The partition's planned size is
+therefore 16,600 cells, the first synthesis at depth 8.
 
 The top synthesized to 39,296 cells of its own, with 10,343 flops. Its flops
 match the register tally, but its logic does not. A run that kept the top's
@@ -91,13 +94,13 @@ credits), the store port at about 7,300 and the read port at about 5,000. The
 tally counted registers and comparators and left out the rest of the
 combinational logic, which is most of the intake and the picker. The top's
 planned size is therefore 39,300 cells, and the whole block comes to
-216,320 cells (8 x 22,128 + 39,296).
+171,992 cells (8 x 16,587 + 39,296).
 
 The estimate of 12,000 left out the top's registers (10,378 after the RTL
-freeze), which alone come close to it. The top's size limit is twice its
-planned 39,000 cells, 78,000, and the partition's twice its planned 22,000,
-44,000. The first attempts to bring the top under the earlier limit of 36,000
-without cutting function are recorded in runs/ ("Area and timing of the top's store path").
+freeze), which alone come close to it. The size limits are 78,000 cells for
+the top, twice its planned 39,000, and 44,000 for the partition, twice the
+estimate of 22,000. The first attempts to bring the top under the earlier
+limit of 36,000 without cutting function are recorded in runs/ ("Area and timing of the top's store path").
 
 
 Write path
@@ -134,7 +137,7 @@ about 1,200 ps at SS in RVT against 1,081 ps after setup uncertainty, so it is
 built from LVT and SLVT cells.
 
 A warp retires when its pending mask is empty. The retire signal loads the
-next warp and fans out to about 3,000 register enables across 320 um, so it
+next warp and fans out to about 3,000 register enables across 290 um, so it
 cannot come from the grant. It comes from the round count that the intake
 computes (the most distinct rows in any bank) and from the registered credit
 state. ``st_ready`` falls while the warp in the picker has more than one
@@ -198,9 +201,9 @@ credits a bank streams min(1, D/7) rounds a cycle. A depth of 6 caps the
 block at 6/7 of 128, about 110 bytes a cycle. A depth of 7 just reaches 128
 bytes with no slack, and 8 leaves one credit spare to absorb a write that a
 read has delayed. ``COMBINE_DEPTH`` is therefore at least 8, and no register
-may be added to the loop without raising it by one. The build uses 15 for the
-size reasons given in section Levels and sizes, which leaves 8 credits spare.
-The workload run measures the result as ``store_bytes_per_cycle``.
+may be added to the loop without raising it by one. The build uses 8, so one
+credit is spare. The workload run measures the result as
+``store_bytes_per_cycle``.
 
 
 Combining buffer and bank port
@@ -334,10 +337,19 @@ Resets
 that gives the partitions their ``rst_n`` takes the first of the two plain
 flops, and each partition registers it again at its input, so a partition's
 registers leave reset on the same edge as the top's. The input register also
-keeps the long spine wire off the partition's 4,000 reset endpoints. ``rst_sync_n``
-is used only to force the ready outputs low. Each ready output is its ready
-register ANDed with ``rst_sync_n``, and the ready registers are cleared by
-``core_rst_n``. The ring domain is built the same way from ``ring_rst_n``.
+keeps the long spine wire off the partition's 4,000 reset endpoints.
+``rst_sync_n`` reaches only the AND that forces each ready output low and the
+first plain flop. Each ready output is its ready register ANDed with
+``rst_sync_n``, and the ready registers are cleared by ``core_rst_n``. The store and read ports take
+transfers on their ready registers, and ``core_rst_n`` flushes what they take
+in the first edges of the reset. The ring domain is built the same way from
+``ring_rst_n``, and the ring node stops taking packets, moving packets to
+``ring_out`` and starting core accesses on the first plain flop
+(``ring_rst_early_n``), one edge before its own reset clears its buffer,
+``ring_out_valid`` and its registers. No other register takes a
+synchronizer's output, because that output falls asynchronously and a register
+that took it through logic could see it change inside its setup and hold
+window.
 
 We added the two plain flops because a reset asserted asynchronously can leave
 the synchronizer's output metastable for a cycle. Fed straight to synchronous
@@ -379,25 +391,23 @@ Floorplan
 Partition
 ---------
 
-The partition is a 2:1 rectangle of 150 by 75 um at 48% utilization. The size
-comes from the cell estimate and the macros:
+The partition is a 2:1 rectangle of 135.00 by 67.50 um at 48% starting
+utilization. The size comes from the synthesized cells and the macros:
 
 =====================================  ============  ==========
 Item                                   Count         Area (um2)
 =====================================  ============  ==========
-standard cells at about 0.15 um2 each  22,000        3,300
+standard cells of the synthesis        16,656        2,267
 ``fakeram_256x64``, 16.72 x 42 um      2             1,404
 ``fakeram7_256x32``, 8.36 x 42 um      2             702
-total                                                5,406
-at 48% utilization                                   11,260
+total                                                4,374
+at 48% utilization                                   9,112
 =====================================  ============  ==========
 
-The average cell area comes from the kit's LEF with about 4,000 scan flops
-(0.36 um2 each) and the rest mostly small gates (a two-input NAND is 0.06
-um2). 150 by 75 um is 11,250 um2. At depth 15 the first synthesis gives
-22,128 cells, as estimated, but about 5,600 of them are flops, which adds about
-400 um2 of cells and leaves the outline about 8% short at 48%. The first
-layout at depth 15 sets the final size at the same utilization.
+The outline is the 2:1 rectangle of whole 0.27 um rows nearest that area,
+250 rows high, and 135.00 by 67.50 um is 9,112.5 um2. The flops are swapped
+for larger scan flops after the floorplan, so the utilization rises in
+layout.
 
 The south edge, in the partition's own frame, faces the spine and carries
 every port but the test ports, which sit on the west edge. Counting from the
@@ -416,9 +426,9 @@ total                                     1514
 ========================================  ====
 
 A horizontal edge takes pins on vertical layers. M3 has a 36 nm pitch and M5
-48 nm, so the 150 um edge has 4,166 M3 tracks and 3,125 M5 tracks. At
-two-track spacing that gives 2,083 and 1,562 slots, 3,645 in all, and the
-1,514 pins use 41% of them. M5 alone would be 97% full. The round bus is
+48 nm, so the 135 um edge has 3,750 M3 tracks and 2,812 M5 tracks. At
+two-track spacing that gives 1,875 and 1,406 slots, 3,281 in all, and the
+1,514 pins use 46% of them. M5 alone could not hold them. The round bus is
 spread along the whole edge in lane order, with both layers interleaved, and
 the read, event and credit pins of local bank 0 sit among them in the west
 half and those of bank 1 in the east half. The nine test pins go on M4 on the
@@ -426,8 +436,8 @@ west edge.
 
 Above the pin band lies a band of input registers, then the four lane selects
 (bank 0 on the west half, bank 1 on the east), then the combining buffers,
-codecs and bank control. The macros stand along the north edge, 2 um inside
-the die, bank 0's pair in the north-west corner and bank 1's in the
+codecs and bank control. The macros stand along the north edge at the core
+boundary, about 1.1 um inside the die, bank 0's pair in the north-west corner and bank 1's in the
 north-east. The fakeram pins are on the left edge on M4, so bank 1's macros
 are placed in R0 and bank 0's in MY, which keeps the pins horizontal and turns
 each pin edge towards the centre. From the west edge:
@@ -435,19 +445,19 @@ each pin edge towards the centre. From the west edge:
 ==============================  ==============  ============
 Object                          x (um)          Note
 ==============================  ==============  ============
-``fakeram7_256x32``, bank 0     2.0 to 10.4     MY
-pin channel                     10.4 to 15.4    5 um
-``fakeram_256x64``, bank 0      15.4 to 32.1    MY
-pin channel                     32.1 to 37.1    5 um
-logic                           37.1 to 112.9   75.8 um wide
-pin channel                     112.9 to 117.9  5 um
-``fakeram_256x64``, bank 1      117.9 to 134.6  R0
-pin channel                     134.6 to 139.6  5 um
-``fakeram7_256x32``, bank 1     139.6 to 148.0  R0
+``fakeram7_256x32``, bank 0     1.1 to 9.4      MY
+pin channel                     9.4 to 14.4     5 um
+``fakeram_256x64``, bank 0      14.4 to 31.1    MY
+pin channel                     31.1 to 36.1    5 um
+logic                           36.1 to 98.8    62.7 um wide
+pin channel                     98.8 to 103.8   5 um
+``fakeram_256x64``, bank 1      103.8 to 120.5  R0
+pin channel                     120.5 to 125.6  5 um
+``fakeram7_256x32``, bank 1     125.6 to 133.9  R0
 ==============================  ==============  ============
 
-All four macros span y = 31 to 73 um, leaving a 31 um band along the south
-edge for the pin registers and lane selects. The data macro, with 139 signal
+All four macros span y = 24.4 to 66.4 um, leaving a 24.4 um band along the
+south edge for the pin registers and lane selects. The data macro, with 139 signal
 pins, faces the open logic area, and the check macro, with 75, faces the back
 of the data macro across its own channel. The 5 um channels hold pin access
 and the hold buffers, about 35 ps of padding on each SRAM input. Signals use
@@ -456,17 +466,18 @@ M1 to M6.
 Top
 ---
 
-The top is a 2:1 rectangle of 640 by 320 um. ``u_part0`` to ``u_part3``
+The top is a 2:1 rectangle of 580.01 by 289.98 um. ``u_part0`` to ``u_part3``
 stand west to east above the spine in R0, and ``u_part4`` to ``u_part7``
 below it in MX, so every partition's port edge faces the spine.
 
 =============================================  ===============================
 Dimension                                      Derivation
 =============================================  ===============================
-width 640 um                                   8 + 4 x 150 + 3 x 8 + 8
-height 320 um                                  5 + 75 + 160 + 75 + 5
-channels between partitions 7.452 um           one column pitch of 153.792 um, at most 10 um
-spine 160 um                                   what the 2:1 shape leaves
+width 580.01 um                                8 + 4 x 135 + 3 x 8 + 8, on the site grid
+height 289.98 um                               half the width, on the row grid
+channels between partitions 6.696 um           one column pitch of 141.696 um, which is
+                                               135 + 8 taken down to a step of 1.728 um
+spine 136.1 um                                 what the 2:1 shape leaves, y = 75.5 to 211.6 um
 =============================================  ===============================
 
 The 8 um margins at the west and east edges hold the store and read pin
@@ -474,14 +485,14 @@ stubs and their buffers. The store registers sit at the west edge, the intake
 between them and the centre, the picker and round register at the centre, the
 read registers at the east edge, and the ring node under the north-centre
 channel. The top's own cells, about 6,600 um2 at the first synthesis (10,343
-flops at 0.36 um2 and the rest at about 0.1 um2), fill about 6% of the spine,
+flops at 0.36 um2 and the rest at about 0.1 um2), fill about 8% of the spine,
 so its height is set by wiring, not cells.
 
 The busiest cut is just west of the centre, where the intake's outputs, the
 round bus to the western partitions and their read responses cross. About
-5,100 wires cross there. The 160 um spine has 3,333 M4 tracks and 2,500 M6
-tracks, and about a quarter of its 4,444 M2 tracks are free of cell rails and
-local wiring, about 6,900 horizontal tracks in all, so the cut is about 74%
+5,100 wires cross there. The 136.1 um spine has 2,835 M4 tracks and 2,126 M6
+tracks, and about a quarter of its 3,780 M2 tracks are free of cell rails and
+local wiring, about 5,900 horizontal tracks in all, so the cut is about 86%
 full. The first global route of the top measures this before the picker's
 place is settled. Signals use up to M7, which also crosses the partitions, and
 M8 and M9 carry the power mesh.
@@ -489,8 +500,8 @@ M8 and M9 carry the power mesh.
 ======================  ======  ======  ==========================  ==========
 Top edge                Pins    Layers  Span                        Slots used
 ======================  ======  ======  ==========================  ==========
-west, store             1,603   M4, M6  the spine's 160 um          55%
-east, read              1,217   M4, M6  the spine's 160 um          42%
+west, store             1,603   M4, M6  the spine's 136.1 um        65%
+east, read              1,217   M4, M6  the spine's 136.1 um        49%
 north, ring and clocks  104     M7      40 um about the channel     33%
 south, test             19      M7      the south-centre channel    31%
 ======================  ======  ======  ==========================  ==========
@@ -542,10 +553,11 @@ the grid at the centre of each of a partition's M6 straps. Over each partition
 the M7 straps come from the partition's own outline, with VDD over its centre
 column and VSS 0.704 um to each side. M8 carries no signals, so its straps
 (1.152 um) run straight above every M6 strap of the same rail, 2.16 um apart,
-and the upper row sits 1.2 um lower than the edge margin gives, so that its
-straps line up with the mirrored lower row's. M9 straps are 1.402 um on 4.806
-um a rail, as dense as the 1 um wide-metal spacing allows, and the partition
-columns stand on 153.792 um, 32 M9 pitches, so that a VDD M9 strap stands over
+and the upper row sits about 2.8 um lower than the edge margin gives, so that
+its straps line up with the mirrored lower row's. M9 straps are 1.402 um wide.
+The 1 um wide-metal spacing allows 4.806 um a rail, and the grid takes the
+densest pitch above that which divides the partition column pitch of 141.696
+um, 4.886 um or 29 pitches to a column, so that a VDD M9 strap stands over
 every partition's centre column. A partition's current then rises through a
 stack of vias where it enters, and sign-off reads 0.21% (VDD) and 0.41% (VSS)
 at the top. The run record "The top's grid over the partitions" gives the
@@ -557,10 +569,10 @@ Scan
 
 Scan is full. Flops are swapped for scan flops after the floorplan and
 stitched by location after the first global placement. A partition has 4
-chains of about 1,400 flops each at depth 15. The top has 8 core chains and
+chains of about 1,050 flops each at depth 8. The top has 8 core chains and
 one ring chain. Core chain k runs through partition k's four chains, as the
 RTL wires them, and then through the top's own segment k, so it holds about 1,300 top flops and
-5,600 partition flops, about 69 us per load at the 100 MHz shift clock. The
+4,200 partition flops, about 55 us per load at the 100 MHz shift clock. The
 ring chain holds the ring-domain flops alone, so no chain crosses clocks.
 The layout thus leaves every partition pin on its RTL net and rewires only
 the top's scan outputs, which the equivalence proofs leave out in functional
