@@ -66,8 +66,13 @@ specification.
      - high
      - ``st_ready`` falls while the picker's warp has more than one round
        left. Port priority is read, drain write, read-modify-write read, with
-       one read-modify-write per bank. The remaining terms are stated
-       (interface specification, section Write latency).
+       one read-modify-write per bank. The requirement of at most 10 cycles
+       from acceptance to bank write is still missed, and cannot be met under
+       the other requirements. A warp takes one picker cycle for each row it
+       touches in a bank, so its rows after the fourth and the warps behind
+       it come late, and every read-port read goes ahead of the row writes
+       waiting in the combining buffer. The miss is open in the pending list
+       under ``write-latency.top.full_row``.
      - write-latency check, multirow
    * - DR-6
      - ``rst_n`` falls just before an edge while ``st_valid`` is 1, and the
@@ -109,7 +114,7 @@ specification.
    * - DR-11
      - The picker's grant loop is about 1,200 ps at SS in RVT against
        1,081 ps, and a retire taken from the grant fans out to about 3,000
-       enables 320 um away.
+       enables 290 um away.
      - medium
      - LVT and SLVT on the loop within the SLVT share, and a retire from the
        registered round count and credits.
@@ -122,14 +127,14 @@ specification.
        joins the loop without raising it.
      - workload (``store_bytes_per_cycle``)
    * - DR-13
-     - About 1,520 partition pins on the 150 um edge fill nearly all M5
-       slots at two-track spacing.
+     - About 1,520 partition pins on the 135 um edge need more slots than
+       M5 has at two-track spacing.
      - medium
-     - Pins on M3 and M5, about 41% of the slots.
+     - Pins on M3 and M5, about 46% of the slots.
      - floorplan check
    * - DR-14
      - About 5,100 wires cross the spine just west of the centre against
-       about 6,900 horizontal tracks, about 74%.
+       about 5,900 horizontal tracks, about 86%.
      - medium
      - None yet, because the figure is an estimate. The track use is
        measured before the picker's place is settled.
@@ -229,7 +234,10 @@ specification.
        acceptance, so accepted warps do wait behind a multi-round warp.
      - medium
      - The term ``R_earlier`` joins the latency bound and the claim that no
-       accepted warp waits is dropped.
+       accepted warp waits is dropped. The round misses the requirement of at
+       most 10 cycles by 4. The picker works on one warp at a time and the
+       8-round warp takes eight picker cycles, so the miss stays open (DR-5).
+       The check measures this case and expects 14.
      - write-latency check, multirow
    * - R2-5
      - A ring access to the error counts while only the core is in reset is
@@ -240,13 +248,13 @@ specification.
        waits on the core (interface specification, section Resets).
      - ring_counters, resets
    * - R3-1
-     - Twelve partial rows that one warp leaves in a bank are written 93
+     - Twelve partial rows that one warp leaves in a bank are written 82
        cycles after the warp is taken, against a stated drain within 64 cycles
-       of the last store. A bank whose 15 entries are all partial when reads
-       release its port takes 90 edges after its last merge, each read adds
+       of the last store. A bank whose 8 entries are all partial when reads
+       release its port takes 48 edges after its last merge, each read adds
        one, and reads at every edge stop the drains.
      - medium
-     - The drain time is stated as M + 6 x ``COMBINE_DEPTH`` + 1 + R, 91 edges
+     - The drain time is stated as M + 6 x ``COMBINE_DEPTH`` + 1 + R, 49 edges
        after the last merge plus one per read, and from the edge at which
        ``st_idle`` rises at the top (interface specification, section Drain
        time). The error counts are complete two edges later.
@@ -257,8 +265,12 @@ specification.
        a row in entry 5 waits behind 45 writes.
      - low
      - N_lower is at most L + N_later, L being the lower entries allocated at
-       the merge (at most 14) and N_later the later rounds to the bank. The
-       check counts N_rmw and N_lower apart and holds each to its bound.
+       the merge (at most ``COMBINE_DEPTH`` - 1) and N_later the later rounds
+       to the bank. The check counts N_rmw and N_lower apart and holds each to
+       its bound. Such a row misses the requirement of at most 10 cycles (53
+       in the bench), and the miss stays open (DR-5). Read-port reads go ahead
+       of row writes, so reads at every edge hold a full row in its entry for
+       as long as they last.
      - write-latency check
    * - R3-3
      - The figure of DR-12 was questioned.

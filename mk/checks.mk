@@ -145,8 +145,12 @@ test-port-arcs:
 # runs in the four-state simulator (check_sim). LATENCY_RTL names another RTL folder, as
 # for the four-state run, and LATENCY_FLAGS adds simulator options (--no-assert lets a
 # faulty copy run past the RTL's own assertions).
+# A full-row round written later than the requirement's limit after acceptance is a miss.
+# It passes as open only while LATENCY_PENDING lists write-latency.top.full_row, and that
+# row fails once no round misses.
 LATENCY_RTL ?= rtl
 LATENCY_FLAGS ?=
+LATENCY_PENDING ?= signoff/pending
 LATENCY_DIR = $(CHECKS_DIR)/write-latency$(if $(filter-out rtl,$(LATENCY_RTL)),-$(notdir $(patsubst %/,%,$(dir $(LATENCY_RTL)))))
 LATENCY_SOURCES = $(LATENCY_RTL)/wcb_pkg.sv $(filter-out $(LATENCY_RTL)/wcb_pkg.sv,$(wildcard $(LATENCY_RTL)/*.sv)) \
   $(wildcard tb/sram/*.sv) $(wildcard tb/cells/*.sv) tests/write_latency_tb.sv
@@ -155,9 +159,10 @@ write-latency:
 	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
 	@printf '%s\n' $(LATENCY_SOURCES) > $(LATENCY_DIR)/files.f
 	$(call check_sim,$(LATENCY_DIR)/files.f,write_latency_tb,$(LATENCY_DIR)/run.log,$(LATENCY_FLAGS))
-	@grep -E '^LATENCY|^SIM EXIT' $(LATENCY_DIR)/run.log | head -80
-	@grep -q '^SIM EXIT 0$$' $(LATENCY_DIR)/run.log && \
-	  test "$$(grep -E '^LATENCY (PASS|FAIL)' $(LATENCY_DIR)/run.log | tail -1)" = "LATENCY PASS"
+	@grep -E '^LATENCY|^SIM EXIT' $(LATENCY_DIR)/run.log | grep -v '^LATENCY over limit' | head -80
+	@echo "$$(grep -c '^LATENCY over limit' $(LATENCY_DIR)/run.log) rounds above the limit, with their terms, in $(LATENCY_DIR)/run.log"
+	python3 scripts/check_write_latency.py $(LATENCY_DIR)/run.log --pending $(LATENCY_PENDING) \
+	  > $(LATENCY_DIR)/write-latency.rpt; status=$$?; cat $(LATENCY_DIR)/write-latency.rpt; exit $$status
 
 # Ring reset alone
 # The testbench stands for both neighbours of the ring node and resets the ring alone in

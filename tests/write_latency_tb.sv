@@ -3,7 +3,8 @@
 // Every round that covers all 8 bytes of its row is followed from its warp's acceptance
 // edge A, through its issue edge I at the round register, to its write edge W at the
 // bank's SRAM. The bank terms of the write-latency bound are counted from the SRAM port
-// itself, so the bank part must hold as an equality and the whole as a bound.
+// itself, so the bank part must hold as an equality and the whole as a bound. Rounds
+// written more than WRITE_LIMIT cycles after acceptance are listed with their terms.
 `timescale 1ns/1ps
 module write_latency_tb;
 
@@ -15,6 +16,7 @@ module write_latency_tb;
   localparam int MAX_ROUNDS = 40000;
   localparam int IDLE_LATENCY = 7;
   localparam int WRITE_LIMIT = 10;
+  localparam int BEHIND_EIGHT_LATENCY = 14;
   localparam int READ_LATENCY = 8;
   localparam int READ_LIMIT = 10;
 
@@ -130,6 +132,10 @@ module write_latency_tb;
   int     warp_accepted [$];
   int     warp_last_issue [$];
   int     warp_rounds_left [$];
+
+  // +write_limit=N replaces the limit, to give a run in which no round misses it
+  int write_limit = WRITE_LIMIT;
+  initial void'($value$plusargs("write_limit=%d", write_limit));
 
   always @(posedge clk) edge_count <= edge_count + 1;
 
@@ -302,10 +308,10 @@ module write_latency_tb;
     offer_warp();
   endtask
 
-  // Column: one bank, pairs of lanes fill rows row..row+15 whole
-  task automatic column(int bank, int row);
+  // Column: one bank, pairs of lanes fill rows row..row+rows-1 whole
+  task automatic column(int bank, int row, int rows = 16);
     clear_warp();
-    for (int l = 0; l < LANES; l++)
+    for (int l = 0; l < 2 * rows; l++)
       set_lane(l, bank, (row + l / 2) % 256, l % 2, 4'hF);
     offer_warp();
   endtask
@@ -334,6 +340,7 @@ module write_latency_tb;
     #0.1;
   endtask
 
+  int behind_eight = -1;
   bit reads_on = 0;
   int read_percent = 0;
   logic [BANKS-1:0] read_banks = '1;
@@ -380,6 +387,14 @@ module write_latency_tb;
       column(i * 3, 64 + 16 * i);
       unit_stride(128 + i);
     end
+    idle(80);
+
+    // One full row in bank 1 taken one edge after 8 full rows in bank 0, no reads.
+    // st_ready is still 1 at the second edge because the 8-round warp reaches the
+    // picker only after it.
+    column(0, 96, 8);
+    behind_eight = warp_accepted.size();
+    column(1, 96, 1);
     idle(80);
 
     // Partial rows, then full rows over them while they drain
@@ -451,9 +466,15 @@ module write_latency_tb;
     int lower_most;
     int lower_over_entries;
     int lower_from_later;
+    int over;
+    int idle_worst;
+    int behind_latency;
 
     checked = 0;
     idle_rounds = 0;
+    over = 0;
+    idle_worst = -1;
+    behind_latency = -1;
     worst = -1;
     worst_round = -1;
     lower_most = 0;
@@ -552,6 +573,20 @@ module write_latency_tb;
         if (written - r.accepted != IDLE_LATENCY)
           fail($sformatf("bank %0d row %0d through an idle bank written after %0d cycles",
                          r.bank, r.row, written - r.accepted));
+        if (written - r.accepted > idle_worst)
+          idle_worst = written - r.accepted;
+      end
+
+      // Requirement's limit, and the round behind the 8-round warp
+      if (written - r.accepted > write_limit) begin
+        over++;
+        $display("LATENCY over limit: W - A %0d, bank %0d row %0d, A %0d, I %0d, W %0d, %0s",
+                 written - r.accepted, r.bank, r.row, r.accepted, r.issued, written, terms);
+      end
+      if (r.warp == behind_eight) begin
+        if (behind_latency >= 0)
+          fail("the warp behind the 8-round warp has more than one full row");
+        behind_latency = written - r.accepted;
       end
       histogram[written - r.accepted]++;
       if (written - r.accepted > worst) begin
@@ -572,8 +607,22 @@ module write_latency_tb;
     $display("LATENCY worst: %0d cycles (%0s)", worst, worst_terms);
     $display("LATENCY N_lower: at most %0d, above %0d in %0d rounds, above L in %0d rounds", lower_most, DEPTH - 1,
              lower_over_entries, lower_from_later);
+    $display("LATENCY limit: %0d cycles, %0d of %0d full-row rounds above, worst %0d", write_limit, over, checked,
+             worst);
+    $display("LATENCY idle bank: %0d cycles (%0d rounds)", idle_worst, idle_rounds);
+    $display("LATENCY behind an 8-round warp, no reads: %0d cycles", behind_latency);
     if (idle_rounds == 0)
       fail("no round went through an idle bank");
+    if (behind_eight < 1 || behind_eight >= warp_accepted.size())
+      fail("the warp behind the 8-round warp was not taken");
+    else if (warp_accepted[behind_eight] != warp_accepted[behind_eight - 1] + 1)
+      fail($sformatf("the warp behind the 8-round warp was taken %0d edges after it",
+                     warp_accepted[behind_eight] - warp_accepted[behind_eight - 1]));
+    if (behind_latency < 0)
+      fail("the round behind the 8-round warp was not measured");
+    else if (behind_latency != BEHIND_EIGHT_LATENCY)
+      fail($sformatf("the round behind the 8-round warp was written after %0d cycles, not %0d", behind_latency,
+                     BEHIND_EIGHT_LATENCY));
     if (checked == 0)
       fail("no full-row round was checked");
 
