@@ -78,6 +78,28 @@ proc repair_hold {args} {
   if {$failed} { return -options $options $message }
 }
 
+# Slew, load and fanout repair. The functional constraints hold the scan enable by case
+# analysis, which leaves its buffer tree with no slew in the timer, while sign-off judges
+# slew in the shift mode as well. The repair therefore runs with that case lifted, and the
+# value that the level's constraints give is set again afterwards.
+proc scan_enable_case {} {
+  foreach file $::sdc_files {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    if {[regexp -line "^\\s*set_case_analysis\\s+(\\S+)\\s+\\\[get_ports \\{?$::scan_enable_port\\}?\\\]" $text -> value]} { return $value }
+  }
+  error "no case analysis of $::scan_enable_port in $::sdc_files"
+}
+
+proc repair_electrical {args} {
+  set value [scan_enable_case]
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set failed [catch { repair_design {*}$args } message options]
+  set_case_analysis $value [get_ports $::scan_enable_port]
+  if {$failed} { return -options $options $message }
+}
+
 proc open_netlist {} {
   read_lef $::kit_tech_lef
   foreach lef $::kit_cell_lefs { read_lef $lef }

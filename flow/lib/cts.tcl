@@ -130,7 +130,7 @@ puts $out $tree_report
 close $out
 
 # repair, setup first
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 # A level may leave hold to the routing stage (cts_hold_repair 0), whose global routes carry
 # the clock tree's real layers, rather than pad on the tree's estimated arrivals here.

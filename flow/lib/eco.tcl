@@ -37,13 +37,14 @@ flow_hook eco_repair
 # A level may mend slew and load limits on the extracted wires first (eco_slew_margin, in
 # percent of the limits), where routing made edges slower than the estimates had them.
 if {[info exists eco_slew_margin]} {
-  repair_design -slew_margin $eco_slew_margin
+  repair_electrical -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 }
 if {[info exists eco_input_hold]} { input_hold_budget {*}$eco_input_hold }
 repair_hold -hold_margin $hold_margin {*}$eco_hold_options
 if {[info exists eco_input_hold]} { input_hold_budget [lindex $eco_input_hold 0] 0 }
 route_changes hold $old_places $old_pins
+if {[info exists eco_slew_margin]} { mend_detours eco mend $eco_setup_margin $eco_setup_options }
 
 # edits of the block's own
 if {[file exists flow/$design/eco.tcl]} { source flow/$design/eco.tcl }

@@ -82,6 +82,20 @@ proc route_changes {step old_places old_pins} {
   }
 }
 
+# Nets routed anew can detour round congestion that the repairs before the route did not
+# see. The wires are extracted, slew and setup are mended once more, and what that changes
+# is routed again.
+proc mend_detours {stage step setup_margin setup_options} {
+  extract_parasitics -ext_model_file $::kit_extraction_rules -for_timing
+  report_stage $stage ${step}_before
+  global_route -start_incremental
+  set old_places [cell_places]
+  set old_pins [net_pins]
+  if {[info exists ::eco_slew_margin]} { repair_electrical -slew_margin $::eco_slew_margin }
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+  route_changes $step $old_places $old_pins
+}
+
 # Threshold recovery: SLVT cells whose outputs keep at least min_slack of setup slack take
 # the LVT cell of the same footprint, so no wire moves. Swaps on paths that then miss the
 # margin are taken back, worst path first.

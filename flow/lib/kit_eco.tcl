@@ -161,32 +161,17 @@ set old_pins [net_pins]
 set eco_setup_options {-skip_pin_swap -skip_gate_cloning -skip_last_gasp}
 set eco_hold_options {-skip_pin_swap -skip_gate_cloning -skip_last_gasp}
 flow_hook eco_repair
-# A level that mends slew in its ECO stage (eco_slew_margin, percent) does so here too: the
-# updated kit's 10% more M2 to M4 capacitance took four of the recovered top's pins to 335
-# ps against the 320 ps limit. Those four lie on the scan enable's tree, which the
-# functional constraints hold at 0 by case analysis, so that the timer here gave its nets
-# no slew while sign-off judges them in both modes. The repair therefore runs with the
-# scan enable free, and its case analysis is set again afterwards.
-proc scan_enable_case {} {
-  foreach file $::sdc_files {
-    set in [open $file]
-    set text [read $in]
-    close $in
-    if {[regexp -line "^\\s*set_case_analysis\\s+(\\S+)\\s+\\\[get_ports \\{?$::scan_enable_port\\}?\\\]" $text -> value]} { return $value }
-  }
-  error "kit_eco: no case analysis of $::scan_enable_port in $::sdc_files"
-}
+# A level that sets eco_slew_margin (percent) mends slew here first, because the updated
+# kit's 10% more M2 to M4 capacitance can take edges that met the limit past it.
 if {[info exists eco_slew_margin]} {
-  set scan_case [scan_enable_case]
-  unset_case_analysis [get_ports $scan_enable_port]
-  repair_design -slew_margin $eco_slew_margin
-  set_case_analysis $scan_case [get_ports $scan_enable_port]
+  repair_electrical -slew_margin $eco_slew_margin
 }
 repair_timing -setup -setup_margin $margin {*}$eco_setup_options
 if {[info exists eco_input_hold]} { input_hold_budget {*}$eco_input_hold }
 repair_hold -hold_margin $hold_margin {*}$eco_hold_options
 if {[info exists eco_input_hold]} { input_hold_budget [lindex $eco_input_hold 0] 0 }
 route_changes repair $old_places $old_pins
+mend_detours kit_eco mend $margin $eco_setup_options
 
 # fill
 filler_placement [concat $kit_decap_cells $kit_fill_cells]

@@ -65,7 +65,7 @@ if {[info exists port_buffer_cells]} {
 estimate_parasitics -placement
 repair_tie_fanout -separation 2 [join $kit_tie_low /]
 repair_tie_fanout -separation 2 [join $kit_tie_high /]
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring

@@ -20,9 +20,9 @@ global_route -start_incremental
 # adds (route_slew_margin, percent), before setup repair and again after it, since setup
 # repair sizes cells down for area up to the limits themselves.
 set slew_options [expr {[info exists route_slew_margin] ? [list -slew_margin $route_slew_margin] : {}}]
-repair_design {*}$slew_options
+repair_electrical {*}$slew_options
 repair_timing -setup -setup_margin $setup_margin
-if {[info exists route_slew_margin]} { repair_design {*}$slew_options }
+if {[info exists route_slew_margin]} { repair_electrical {*}$slew_options }
 repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

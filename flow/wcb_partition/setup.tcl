@@ -58,3 +58,6 @@ set cts_macro_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 25
 set cts_max_slew 60
 set hold_margin 10
+
+# kit-update ECO: slew mended 10% inside the limits on the updated capacitance
+set eco_slew_margin 10
