@@ -5,8 +5,8 @@
 # equivalence, the constraints of both levels held to their limits before routing, the
 # updated kit derived and tested against the installed one, the error counts' saturation
 # with the counters preloaded, the cases of the layout targets, the what-if timing and
-# the port arcs' margins, the ring reset in mid-traffic, and the reset synchronizers'
-# fan-out in the top's netlist.
+# the port arcs' margins, the write latency against its limit, the ring reset in
+# mid-traffic, and the reset synchronizers' fan-out in the top's netlist.
 
 CI_DIR = $(BUILD)/ci
 CI_PART_PLACED = $(BUILD)/wcb_partition/place
@@ -37,4 +37,4 @@ ci-early: place-partition synth-top
 
 ci-kit: test-kit
 
-ci-checks: test-targets test-what-if test-port-arcs bench-saturation ring-reset reset-fanout
+ci-checks: test-targets test-what-if test-port-arcs bench-saturation ring-reset reset-fanout write-latency
