@@ -8,7 +8,9 @@ plan was fixed, raised five more cases (R2-1 to R2-5), and the first full sign-o
 twelve more (R3-1 to R3-5 from its verification, R3-6 to R3-12 from its layout), and
 the closure two more (R3-13 and R3-14). The findings on the top's IR drop and release
 gave R4-1 to R4-10, and the first build of record of the new top R4-11. A review of
-the top's area and power after release 1.0 gave DR-15 to DR-19. The table keeps each
+the top's area and power after release 1.0 gave DR-15 to DR-19, and a review of the ring
+reset, the combining depth, the scan order and the write latency after release 1.1 gave
+R5-1 to R5-5, and the first build of record of that layout R5-6 and R5-7. The table keeps each
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Edge numbers follow the pipeline tables of the
 specification.
@@ -481,3 +483,71 @@ specification.
      - The ECO edits stage gives each port that meets logic directly a
        BUFx2 at the port, ahead of the ECO stage's repairs.
      - sign-off electrical on the top
+   * - R5-1
+     - ``ring_rst_n`` falls a few ps before a ring edge while the previous
+       node offers a packet. The node's enable was ``ring_in_valid &
+       ring_in_ready``, and ``ring_in_ready`` falls with the synchronizer's
+       output, so its 48 entry registers, ``count`` and the ready register
+       could each take the enable as 0 or 1. A mixed entry left the node at
+       the next edge, before the node's reset, and another core could
+       perform it as a write to CONTROL, INJECT or CLEAR.
+     - high
+     - The node takes ``ring_in_valid`` from the port, and push, pop and the
+       start of a core access stop on the first plain flop after the
+       synchronizer, one edge ahead of the node's reset. The synchronizers'
+       outputs reach only the ready ports and those flops.
+     - make reset-fanout (fails on the old netlist), make ring-reset (36
+       resets at six phases; a zero-delay run cannot show the old fault)
+   * - R5-2
+     - ``COMBINE_DEPTH`` was 15 to bring the partition near a cell estimate,
+       which adds about 1,370 combining flops a partition that no stated
+       need asks for, on each of the 96 partitions of the die.
+     - medium
+     - Depth 8, the requirements' planned depth, with one credit spare over
+       the 7-cycle loop: 16,656 partition cells and a 9,112.5 um2 outline
+       against 21,947 and 10,708 um2.
+     - make write-latency and the bench at depth 8 (see R5-5)
+   * - R5-3
+     - The partition's scan bands were sorted by x, not by height, so chains
+       1 to 3 started and ended 40 to 92 um east of their test pins, with
+       34.1 mm of scan wire.
+     - medium
+     - Bands by height, each ordered by x: 8.2 mm of scan wire, every chain
+       end within 35 um of its pin.
+     - floorplan check in CI (chain ends beside their test pins)
+   * - R5-4
+     - The target of at most 10 cycles from acceptance to bank write of a
+       full-row round was neither checked nor reported. Behind an 8-round
+       warp a round takes 14 cycles with no read.
+     - medium
+     - Reported and listed as missed (DR-5): the write-latency check lists
+       every round over the limit, 355 of 1,633 in its run, worst 53.
+     - make write-latency
+   * - R5-5
+     - At depth 8 the locked testbench's partial_rmw run fails 29 checks.
+       Its cases fill entries 0 to 12 of one bank and expect six partial
+       rows of one bank to stay undrained at the default threshold of 2,
+       which needs at least 9 entries.
+     - medium
+     - None in the design, which drains those rows as the specification
+       says. The testbench is locked, so the run stays failing and the
+       sign-off checks that need it (bench, gatesim, coverage, mutants, and
+       the top's levels) are listed open. Sign-off reads SIGNOFF OPEN.
+     - sign-off bench on both levels
+   * - R5-6
+     - The first build of record of the depth-8 layout failed sign-off's
+       electrical check on the partition: 68 scan-enable pins at 400 ps
+       against 320 ps, in both modes. The functional constraints hold
+       ``scan_en`` at 0, so the layout's timer gave its tree no slew.
+     - medium
+     - Every slew repair of the flow runs with the scan enable's case
+       analysis lifted and set again afterwards (``repair_electrical``).
+     - sign-off electrical on both levels
+   * - R5-7
+     - The top's ECO stage routed the nets of its hold buffers last and
+       timed nothing after: a slew buffer's net took a 150 um detour (493 ps),
+       and in the kit-update ECO a round-bus net to ``u_part0`` left -63 ps.
+     - medium
+     - Both ECO stages extract after their route, mend slew and setup once
+       more and route what that changed: +10.0 ps on the updated kit.
+     - sign-off electrical and slack on both kits

@@ -20,9 +20,8 @@ Ports
 
 Pins are spread evenly over the span of their edge and alternate between its two layers,
 so pins of one layer stand two slots apart. Each pin is 0.27 um deep, 0.024 um wide on M4
-and M5 and 0.032 um wide on M6 and M7. In the placement recorded in "Top placement on the
-real netlists and the spine's track use" the spine ran from y = 81.2 to 231.5 um, with the
-store pins at a pitch of 0.094 um and the read pins at 0.123 um.
+and M5 and 0.032 um wide on M6 and M7. The spine runs from y = 75.53 to 211.63 um, so the
+store pins stand at a pitch of 0.085 um and the read pins at 0.112 um.
 
 .. list-table::
    :header-rows: 1
@@ -399,11 +398,11 @@ last chain output to the south edge. Chain 8 runs from ``scan_in[8]`` through th
 ring-domain flops to ``scan_out[8]``. The reset synchronizers and the crossing
 synchronizers of the top stay plain flops on no chain.
 
-Each partition has four chains of nearly equal length. In the first scan shift run,
-recorded in "The project's own checks, first runs", each partition chain held 1,395 flops,
-and the ring chain, traced on the placed top, 189. A core chain is four partition chains
-plus its top segment, and a load takes as many 10 ns shift cycles as the longest chain
-holds flops.
+Each partition has four chains of nearly equal length, 1,052 or 1,053 of its 4,211
+flops each. The top's 10,127 core-clock flops make eight segments of about 1,266, and the
+ring chain holds 189. A core chain is four partition chains plus its top segment, about
+5,480 flops, and a load takes as many 10 ns shift cycles as the longest chain holds
+flops.
 
 The scan flops are ASAP7's ``SDFH`` cells, and a chain passes its data on from ``QN``, so
 every flop inverts. Timing repair may also have placed the kit's ``CKINVDC`` inverters on
@@ -451,10 +450,10 @@ each rail for the block as a whole, measured from the top's M9 pins. The partiti
 partitions' pins and to its own cells. The two levels use the whole 2%, so the top leaves
 none of it to the chip. The share left to the parent is the chip's total budget less 2%,
 and it must cover the whole drop ahead of the top's M9 pins, in the chip's grid, bumps and
-package. The partition measured 0.25% in its sign-off. Sign-off joins each partition's
+package. The partition measures 0.23% in its sign-off. Sign-off joins each partition's
 power to the top's grid at the centre of each of its M6 straps, and the top's grid carries
-it up from there through stacked vias: the top reads 0.21% (VDD) and 0.41% (VSS) in
-sign-off, 0.45% and 0.66% with the partition's own drop. Over each partition a VDD M7
+it up from there through stacked vias: the top reads 0.21% (VDD) and 0.42% (VSS) in
+sign-off, 0.44% and 0.65% with the partition's own drop. Over each partition a VDD M7
 strap runs over the centre column with VSS 0.704 um to each side, M8 runs above every M6
 strap of the same rail, and a VDD M9 strap stands over every partition's centre column.
 
@@ -523,9 +522,9 @@ parasitics. The partition's SPEF is read once for each copy, under that copy's p
    set_propagated_clock [all_clocks]
 
 ``make flat-timing`` runs this for func and shift at SS and FF, one mode and corner per
-session, and fails on a missing file or report section or on negative slack. In the first
-full sign-off of both levels it found a worst setup slack of +10.4 ps (func at SS) and a
-worst hold slack of +2.2 ps (func at FF).
+session, and fails on a missing file or report section or on negative slack. On the
+depth-8 build of record it finds a worst setup slack of +12.5 ps (func at SS) and a worst
+hold slack of +2.4 ps (func at FF).
 
 The GDS of both levels holds the SRAMs as empty cells, because the kit's fakeram macros
 have no layout. The top's GDS holds the partition's GDS in its eight places.

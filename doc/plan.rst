@@ -559,7 +559,7 @@ The 1 um wide-metal spacing allows 4.806 um a rail, and the grid takes the
 densest pitch above that which divides the partition column pitch of 141.696
 um, 4.886 um or 29 pitches to a column, so that a VDD M9 strap stands over
 every partition's centre column. A partition's current then rises through a
-stack of vias where it enters, and sign-off reads 0.21% (VDD) and 0.41% (VSS)
+stack of vias where it enters, and sign-off reads 0.21% (VDD) and 0.42% (VSS)
 at the top. The run record "The top's grid over the partitions" gives the
 attempts and their figures.
 
@@ -592,30 +592,26 @@ each level after repair.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``5b52f1f``. Both levels were routed from it to GDS and
-run through the full sign-off. The measured die outlines are these:
+The RTL is frozen at commit ``c0e359e``, with the combining depth of 8 and the ring node's
+stop on its first reset flop. Both levels are routed from it to GDS and run through the
+full sign-off. The measured die outlines are these:
 
 ============  ====================  ==========================
 level         die (um)              core (um)
 ============  ====================  ==========================
-partition     146.34 x 73.17        144.18 x 71.01
-top           625.37 x 312.66       eight partitions in two rows
+partition     135.00 x 67.50        132.84 x 65.34
+top           580.01 x 289.98       eight partitions in two rows
 ============  ====================  ==========================
 
 A later RTL change needs a reason from a sign-off report, a review case or a failing
 test, and its commit names that reason.
 
 The databases signed off on the installed kit are frozen for the kit update: the
-partition's final stage, as the flow at commit ``07481be`` builds it, and the top's ECO
-stage, as the flow at commit ``a4c7300`` builds it, both from the frozen RTL with 8
-threads. The top of ``a4c7300`` is the recovered one of release 1.1, commit ``010936a`` (records
-"The top's area and power: baseline of release 1.0" and the three attempts after it: no
-crosstalk cures, the rows beside the partitions' pin edges taken out, hold on global
-routes with delay cells, the store inputs' port buffers as delay cells and the store
-entries clocked earlier). Release 1.0 froze the top of ``cfe5bc7`` (the redesigned grid of
-``c735b81`` and the ECO edits stage of clock leaves and port buffers), which its own
-commit ``66813d8`` still rebuilds. ``signoff/frozen/`` holds the checksums
-of their DEF and netlist, and the kit-update ECO stops on any difference.
+partition's final stage and the top's ECO stage, as the flow at commit ``c263244`` builds
+them from the frozen RTL with 8 threads. ``signoff/frozen/`` holds the checksums of their
+DEF and netlist, and the kit-update ECO stops on any difference. Releases 1.0 (``66813d8``)
+and 1.1 (``010936a``) froze the databases of depth 15, which their own commits still
+rebuild.
 
 
 Kit update
@@ -632,8 +628,8 @@ top reads the partition's new views. Each banned instance is replaced by the
 smallest allowed cell of its function (``XOR2x2`` and ``XNOR2x2`` are smaller
 than the x1 cells, and ``MAJIxp5`` becomes ``AOI222xp33`` with its inputs paired
 as an inverted majority, one cell and no new net), placed incrementally, and
-timing is closed again with the new capacitance. The frozen databases held 574
-banned cells in the partition and 250 at the top, 42 of them
+timing is closed again with the new capacitance. The frozen databases hold 652
+banned cells in the partition and 282 at the top, 52 of them
 ``MAJIxp5``. The frozen RTL and scripts stay as they are. The ECO has its own
 sign-off configuration per level with the same limits and a frozen table, and
 its databases must hold no banned instance.

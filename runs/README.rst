@@ -30,6 +30,10 @@ run                                  stage      WNS    TNS  hold   overflow     
 023 top, kit update ECO              sign-off   +38.0  0    +8.7   --            0        195,529
 024 top, release 1.1                 sign-off   +29.6  0    +8.0   --            0        195,529
 024 top, release 1.1, kit update     sign-off   +38.0  0    +8.7   --            0        195,529
+025 partition, depth 8, record       sign-off   +137   0    +8.3   8 (0)         0        9,113
+025 partition, kit update ECO        sign-off   +123   0    +8.8   --            0        9,113
+025 top, depth 8, record             sign-off   +43.5  0    +4.1   3,958 (0)     0        168,192
+025 top, kit update ECO              sign-off   +34.1  0    +6.7   --            0        168,192
 ===================================  =========  =====  ===  =====  ============  =======  ==========
 
 Runs 010 to 013 took the RTL at the freeze commit; 012 and 013 are the frozen databases,
@@ -61,3 +65,11 @@ for the slew repair.
 Run 024 (record "Release 1.1") gives the release runs of commit ``010936a`` under the
 release bars, which rebuilt both frozen databases exactly and read the same sign-off
 figures as run 023.
+
+Run 025 (record "The depth-8 layout and its build of record") lays out both levels anew
+at combining depth 8 with the ring node's stop on its first reset flop and the scan bands
+by height, from commit ``52f6fd2`` in a fresh clone, with sign-off's slack on both kits;
+all four configurations read SIGNOFF OPEN with only the locked testbench's partial_rmw
+rows open. Its overflow is the final one of the first global route, in tracks, with the
+edges short of real tracks in parentheses. The build of record at ``c263244`` before it
+stopped at the partition's electrical check and is described in the same record.
