@@ -256,10 +256,10 @@ specification.
        release its port takes 48 edges after its last merge, each read adds
        one, and reads at every edge stop the drains.
      - medium
-     - The drain time is stated as M + 6 x ``COMBINE_DEPTH`` + 1 + R, 49 edges
-       after the last merge plus one per read, and from the edge at which
-       ``st_idle`` rises at the top (interface specification, section Drain
-       time). The error counts are complete two edges later.
+     - The drain time is stated as M + 5 x ``COMBINE_DEPTH`` + 12 + R, 52
+       edges after the last merge plus one per read, and from the edge at
+       which ``st_idle`` rises at the top (interface specification, section
+       Drain time). The error counts are complete two edges later.
      - partial_rmw (every entry of bank 3 partial under reads)
    * - R3-2
      - The write-latency bound left N_lower open. Once reads have held a bank,

@@ -391,19 +391,21 @@ by at most one edge. A bank that is read at every edge therefore never drains.
 Let M be the last edge at which a round merges into bank b. Every partial
 entry of the bank has been written by edge::
 
-    M + 6 * COMBINE_DEPTH + 1 + R  =  M + 49 + R
+    M + 5 * COMBINE_DEPTH + 12 + R  =  M + 52 + R
 
 where R is the number of reads of bank b that the partition takes after edge
-M. This holds for every drain threshold. The worst case is a bank whose 8
-entries are all partial at M, because reads have held its port until then.
-If one of them was captured for its write at M and a round merged into it at
-the same edge, it needs a second read-modify-write, which gives the extra
-edge. Eight partial entries that are all due at M are written by M + 48.
+M. This holds for every drain threshold. The worst case is threshold 0 with
+seven partial entries merged at edges M - 6 to M. None of them is due before
+its idle time, so the first is due at M + 10 and the last is written seven
+read-modify-writes later. Eight partial entries that are all due at M, because
+reads have held the port until then, are written by M + 48, or by M + 49 if
+one of them was captured for its write at M and a round merged into it at the
+same edge, since it then needs a second read-modify-write.
 
 At the top, ``st_idle`` rises no earlier than edge M, and a read taken at edge
 a reaches the partition at edge a + 2. So if no store has been taken since
 ``st_idle`` rose at edge E, every partial entry of bank b has been written by
-edge E + 49 + R, with R counting the reads of bank b taken from edge E - 1 on.
+edge E + 52 + R, with R counting the reads of bank b taken from edge E - 1 on.
 For example, five partial rows that one warp leaves in a bank, merged at
 edges M - 4 to M, are written at edges M + 18, M + 24 and so on to M + 42
 when no reads come. The first row's idle time runs out at M + 12, and from

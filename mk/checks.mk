@@ -183,6 +183,27 @@ ring-reset:
 	@grep -q '^SIM EXIT 0$$' $(RING_RESET_DIR)/run.log && \
 	  test "$$(grep -E '^RING RESET (PASS|FAIL)' $(RING_RESET_DIR)/run.log | tail -1)" = "RING RESET PASS"
 
+# Partial-row drains
+# The testbench drives the ports alone and checks, in every bank, the idle drain of a
+# partial row in each of the 8 entries and the drain at two thresholds set over the ring.
+# DRAIN_RTL names another RTL folder, as for the write latency, and DRAIN_FLAGS adds
+# simulator options.
+DRAIN_RTL ?= rtl
+DRAIN_FLAGS ?=
+DRAIN_DIR = $(CHECKS_DIR)/drain$(if $(filter-out rtl,$(DRAIN_RTL)),-$(notdir $(patsubst %/,%,$(dir $(DRAIN_RTL)))))
+DRAIN_SOURCES = $(DRAIN_RTL)/wcb_pkg.sv $(filter-out $(DRAIN_RTL)/wcb_pkg.sv,$(wildcard $(DRAIN_RTL)/*.sv)) \
+  $(wildcard tb/sram/*.sv) $(wildcard tb/cells/*.sv) tests/drain_tb.sv
+
+.PHONY: drain
+drain:
+	@test -f $(DRAIN_RTL)/wcb_top.sv || { echo "drain: $(DRAIN_RTL)/wcb_top.sv does not exist"; exit 1; }
+	@rm -rf $(DRAIN_DIR) && mkdir -p $(DRAIN_DIR)
+	@printf '%s\n' $(DRAIN_SOURCES) > $(DRAIN_DIR)/files.f
+	$(call check_sim,$(DRAIN_DIR)/files.f,drain_tb,$(DRAIN_DIR)/run.log,$(DRAIN_FLAGS))
+	@grep -E '^DRAIN|DRAIN edge|^BENCH|^SIM EXIT' $(DRAIN_DIR)/run.log | head -60
+	@grep -q '^SIM EXIT 0$$' $(DRAIN_DIR)/run.log && \
+	  test "$$(grep -E '^BENCH (PASS|FAIL)' $(DRAIN_DIR)/run.log | tail -1)" = "BENCH PASS"
+
 # The top's static IR drop, with each partition's power (from its own sign-off run) drawn
 # through the top's vias onto its M6 straps. It stands in for sign-off's ir check at the top
 # while that stays open (signoff/pending), and fails unless both rails report a drop of at

@@ -6,7 +6,8 @@
 # updated kit derived and tested against the installed one, the error counts' saturation
 # with the counters preloaded, the cases of the layout targets, the what-if timing and
 # the port arcs' margins, the write latency against its limit, the ring reset in
-# mid-traffic, and the reset synchronizers' fan-out in the top's netlist.
+# mid-traffic, the reset synchronizers' fan-out in the top's netlist, and the partial-row
+# drains of every bank.
 
 CI_DIR = $(BUILD)/ci
 CI_PART_PLACED = $(BUILD)/wcb_partition/place
@@ -37,4 +38,4 @@ ci-early: place-partition synth-top
 
 ci-kit: test-kit
 
-ci-checks: test-targets test-what-if test-port-arcs bench-saturation ring-reset reset-fanout write-latency
+ci-checks: test-targets test-what-if test-port-arcs bench-saturation ring-reset reset-fanout write-latency drain

@@ -8,6 +8,12 @@ model = ["tb/sram/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/sram/fakeram7_256x32.sv"]
 
+# Partial-row drains of every bank, at the top's ports
+[[extra_bench]]
+top = "drain_tb"
+files = ["rtl/wcb_sync.sv", "rtl/wcb_reset_sync.sv", "rtl/wcb_domain_reset.sv", "rtl/wcb_store_port.sv", "rtl/wcb_intake.sv", "rtl/wcb_picker.sv", "rtl/wcb_read_port.sv", "rtl/wcb_error_log.sv", "rtl/wcb_clear.sv", "rtl/wcb_config_sync.sv", "rtl/wcb_ring_node.sv", "rtl/wcb_ring_core_bridge.sv", "rtl/wcb_top.sv", "tests/drain_tb.sv"]
+plusargs = ["+test=drain"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wcb_partition_func.sdc"]

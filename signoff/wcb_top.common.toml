@@ -11,6 +11,12 @@ model = ["tb/sram/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/sram/fakeram7_256x32.sv"]
 
+# Partial-row drains of every bank, at the ports
+[[extra_bench]]
+top = "drain_tb"
+files = ["tests/drain_tb.sv"]
+plusargs = ["+test=drain"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wcb_top_func.sdc"]
