@@ -66,6 +66,7 @@ proc read_constraints {} {
   foreach file $::sdc_files { read_sdc $file }
   if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
   kit_wire_rc $::clock_wire_layer
+  flow_hook wire_estimates
   set_dont_use $::kit_dont_use
 }
 

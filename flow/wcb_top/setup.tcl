@@ -90,6 +90,10 @@ set pin_edge_keepout 8.0
 set setup_margin 0
 
 # clock tree and repair, both limits in ps
+# Estimates foretell extraction: with the wire values alone the tree builder priced the far
+# trunks above what routing and extraction gave them, and the tree came out at 43.8 ps of
+# skew against 27.0 ps with the rules.
+set estimate_from_extraction 1
 set repair_corners {SS FF}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -109,14 +113,10 @@ set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 # tree's placement estimates, which padded 14,981 ends (DR-16).
 set cts_hold_repair 0
 
-# The store entries' clock gates are taken off one single-load buffer of the tree above
-# them, so that the entries' registers come in about 15 ps earlier at FF, inside the port
-# window (flow/wcb_top/clock.tcl, DR-16).
-set early_clock_gates {u_store_port.g_entry*.u_gate.u_icg}
-set early_gate_levels 1
-
-# ECO on the routed top: sign-off extracts afresh and reads a few ps apart from the router
-set eco_setup_margin 10
+# ECO on the routed top. The margin is for a kit update: 10% more M2 to M4 capacitance
+# costs the round bus's wire-heavy paths 20 to 35 ps, and with 10 ps the what-if timing
+# missed by 19.6 ps.
+set eco_setup_margin 25
 
 # ECO edits on the routed top, in a stage of their own before the ECO stage.
 # Clock leaves: the tree builder makes none of its buffers a member of the store, round or
