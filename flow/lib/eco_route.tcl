@@ -84,16 +84,42 @@ proc route_changes {step old_places old_pins} {
 
 # Nets routed anew can detour round congestion that the repairs before the route did not
 # see. The wires are extracted, slew and setup are mended once more, and what that changes
-# is routed again.
+# is routed again. The new buffers' nets can detour too (two of 170 um for 30 um at the
+# top), so the mend repeats while slew or setup misses remain, and the stage stops if any
+# are left after the last round.
+proc electrical_misses {} {
+  set value [scan_enable_case]
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis $value [get_ports $::scan_enable_port]
+  return $misses
+}
+
 proc mend_detours {stage step setup_margin setup_options} {
-  extract_parasitics -ext_model_file $::kit_extraction_rules -for_timing
-  report_stage $stage ${step}_before
-  global_route -start_incremental
-  set old_places [cell_places]
-  set old_pins [net_pins]
-  if {[info exists ::eco_slew_margin]} { repair_electrical -slew_margin $::eco_slew_margin }
-  repair_timing -setup -setup_margin $setup_margin {*}$setup_options
-  route_changes $step $old_places $old_pins
+  set rounds 4
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    extract_parasitics -ext_model_file $::kit_extraction_rules -for_timing
+    set name [expr {$round == 1 ? $step : "$step$round"}]
+    if {$round > 1} {
+      set misses [electrical_misses]
+      set late [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1]]
+      puts "eco: after the $step route of round [expr {$round - 1}], $misses slew or load misses and $late path groups under 0"
+      if {!$misses && !$late} {
+        # The check's extraction drops the router's patches, which a route with nothing to change puts back.
+        global_route -start_incremental
+        route_changes $name [cell_places] [net_pins]
+        break
+      }
+      if {$round > $rounds} { error "eco: $misses slew or load misses and $late late path groups left after $rounds rounds" }
+    }
+    report_stage $stage ${name}_before
+    global_route -start_incremental
+    set old_places [cell_places]
+    set old_pins [net_pins]
+    if {[info exists ::eco_slew_margin]} { repair_electrical -slew_margin $::eco_slew_margin }
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+    route_changes $name $old_places $old_pins
+  }
 }
 
 # Threshold recovery: SLVT cells whose outputs keep at least min_slack of setup slack take

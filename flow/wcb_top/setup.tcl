@@ -114,7 +114,7 @@ set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 set cts_hold_repair 0
 
 # ECO on the routed top. The margin is for a kit update: 10% more M2 to M4 capacitance
-# costs the round bus's wire-heavy paths 20 to 35 ps, and with 10 ps the what-if timing
+# took 32.6 ps off the worst path of the round bus, and with 10 ps the what-if timing
 # missed by 19.6 ps.
 set eco_setup_margin 25
 
