@@ -44,6 +44,79 @@ $root setLocation [expr {$row_x + ($centre_x - $row_x) / $site * $site}] [[$root
 $root setPlacementStatus FIRM
 set_dont_touch [get_cells clkroot_spine]
 
+# Clock gates over a wide area
+# The error log's gate clocks 256 registers spread over the die's whole width (x = 42 to
+# 571 um after placement). The tree builder gives the gate one subtree, which runs
+# back across the spine below it, and sign-off read those registers up to 14 ps after
+# every other register of clk. A gate whose registers span more than clock_gate_span um
+# along either side is split: its registers are sorted along the longer side and cut
+# into groups of equal count, one for each clock_gate_span of that side, and each group
+# after the first gets a copy of the gate on the same clock, enable and test enable.
+# Each gate is placed at its group's centre, so that the tree feeds each one locally.
+proc split_wide_clock_gates {span} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set out [$inst findITerm GCLK]
+    set net [$out getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap s $sinks { lindex $s 1 }]
+    set ys [lmap s $sinks { lindex $s 2 }]
+    set width [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    set height [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set long [expr {max($width, $height)}]
+    if {$long <= $span} continue
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set count [expr {int(ceil($long / $span))}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set per [expr {int(ceil([llength $sorted] / double($count)))}]
+    for {set group 0} {$group < $count} {incr group} {
+      set members [lrange $sorted [expr {$group * $per}] [expr {($group + 1) * $per - 1}]]
+      if {![llength $members]} continue
+      set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap m $members { lindex $m 1 }]]] / [llength $members])}]
+      set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap m $members { lindex $m 2 }]]] / [llength $members])}]
+      set regions [lsort -unique [lmap m $members { [[lindex $m 0] getInst] getRegion }]]
+      if {$group == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block $master "[$inst getName]_split$group"]
+        set gated [odb::dbNet_create $block "[$net getName]_split$group"]
+        $gated setSigType CLOCK
+        foreach term [$inst getITerms] {
+          set name [[$term getMTerm] getName]
+          if {[$term isOutputSignal]} {
+            [$gate findITerm $name] connect $gated
+          } elseif {[$term getNet] ne "NULL"} {
+            [$gate findITerm $name] connect [$term getNet]
+          }
+        }
+        foreach m $members { [lindex $m 0] connect $gated }
+      }
+      if {[llength $regions] == 1 && [lindex $regions 0] ne "NULL" && [$gate getRegion] eq "NULL"} {
+        [lindex $regions 0] addInst $gate
+      }
+      $gate setLocation [expr {$cx - [$master getWidth] / 2}] $cy
+      $gate setPlacementStatus PLACED
+      puts [format "cts: %s takes %d registers at (%.1f, %.1f) um" [$gate getName] [llength $members] \
+        [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    }
+    puts [format "cts: %s split in %d, its registers spanning %.1f um" [$inst getName] $count $long]
+    incr split
+  }
+  if {$split} { detailed_placement }
+  return $split
+}
+split_wide_clock_gates $clock_gate_span
+
 # trees
 # The tree builder takes each partition's clk pin as a sink whose insertion delay is the
 # clock tree path of its timing view, so the top's registers come out at the partitions'
