@@ -99,10 +99,6 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
 set cts_max_slew 50
-# A clock gate whose registers span more than this (um) is split (flow/wcb_top/clock.tcl):
-# the error log's (529 um) and read-out spine slice 4's (331 um). At 150 um the intake's
-# and slice 5's gates were split as well, and the routed arrivals spread no less.
-set clock_gate_span 300
 set hold_margin 10
 set antenna_ratio_margin 10
 
@@ -118,9 +114,9 @@ set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 set cts_hold_repair 0
 
 # ECO on the routed top. The margin is for a kit update: 10% more M2 to M4 capacitance
-# took 18 to 22 ps off the worst path of the depth-8 top, and with 25 ps the what-if
-# timing kept only +1.4 ps once the wide clock gates were split.
-set eco_setup_margin 30
+# took 32.6 ps off the worst path of the round bus, and with 10 ps the what-if timing
+# missed by 19.6 ps.
+set eco_setup_margin 25
 
 # ECO edits on the routed top, in a stage of their own before the ECO stage.
 # Clock leaves: the tree builder makes none of its buffers a member of the store, round or
