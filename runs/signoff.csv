@@ -29,31 +29,31 @@ wcb_partition_kit,timed_endpoints,17894
 wcb_partition_kit,wire_length_um,155254
 wcb_top,bench_read_latency_cycles,8
 wcb_top,bench_store_bytes_per_cycle,128
-wcb_top,cell_area_um2,10055
+wcb_top,cell_area_um2,9494.64
 wcb_top,core_area_um2,166318
 wcb_top,die_area_um2,168192
 wcb_top,excepted_endpoints,432
 wcb_top,exceptions,14
-wcb_top,hold_slack_ns,0.004054
+wcb_top,hold_slack_ns,0.007086
 wcb_top,max_delays_ns,11.111
 wcb_top,period_ns,1.111
-wcb_top,power_mw,313.531
-wcb_top,setup_slack_ns,0.043507
+wcb_top,power_mw,314.029
+wcb_top,setup_slack_ns,0.040978
 wcb_top,synth_cells,39643
 wcb_top,timed_endpoints,65224
-wcb_top,wire_length_um,3.01005e+06
+wcb_top,wire_length_um,3.08453e+06
 wcb_top_kit,bench_read_latency_cycles,8
 wcb_top_kit,bench_store_bytes_per_cycle,128
-wcb_top_kit,cell_area_um2,10066.6
+wcb_top_kit,cell_area_um2,9510.87
 wcb_top_kit,core_area_um2,166318
 wcb_top_kit,die_area_um2,168192
 wcb_top_kit,excepted_endpoints,432
 wcb_top_kit,exceptions,14
-wcb_top_kit,hold_slack_ns,0.006672
+wcb_top_kit,hold_slack_ns,0.008891
 wcb_top_kit,max_delays_ns,11.111
 wcb_top_kit,period_ns,1.111
-wcb_top_kit,power_mw,314.452
-wcb_top_kit,setup_slack_ns,0.03414
-wcb_top_kit,synth_cells,95154
+wcb_top_kit,power_mw,315.04
+wcb_top_kit,setup_slack_ns,0.038318
+wcb_top_kit,synth_cells,90973
 wcb_top_kit,timed_endpoints,65224
-wcb_top_kit,wire_length_um,3.00899e+06
+wcb_top_kit,wire_length_um,3.08156e+06
