@@ -523,8 +523,8 @@ parasitics. The partition's SPEF is read once for each copy, under that copy's p
 
 ``make flat-timing`` runs this for func and shift at SS and FF, one mode and corner per
 session, and fails on a missing file or report section or on negative slack. On the
-depth-8 build of record it finds a worst setup slack of +12.5 ps (func at SS) and a worst
-hold slack of +2.4 ps (func at FF).
+depth-8 build of record at ``a8163d4`` it finds a worst setup slack of +24.7 ps (func at
+SS) and a worst hold slack of +9.0 ps (func at FF) on the installed kit.
 
 The GDS of both levels holds the SRAMs as empty cells, because the kit's fakeram macros
 have no layout. The top's GDS holds the partition's GDS in its eight places.

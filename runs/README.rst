@@ -34,6 +34,10 @@ run                                  stage      WNS    TNS  hold   overflow     
 025 partition, kit update ECO        sign-off   +123   0    +8.8   --            0        9,113
 025 top, depth 8, record             sign-off   +43.5  0    +4.1   3,958 (0)     0        168,192
 025 top, kit update ECO              sign-off   +34.1  0    +6.7   --            0        168,192
+026 top, record at ``a8163d4``       sign-off   +41.0  0    +7.1   4,645 (0)     0        168,192
+026 top, kit update ECO              sign-off   +38.3  0    +8.9   --            0        168,192
+026 top, gate split at ``3220be4``   sign-off   +40.7  0    +7.4   3,066 (0)     0        168,192
+026 top, kit update ECO              sign-off   +54.3  0    +8.5   --            0        168,192
 ===================================  =========  =====  ===  =====  ============  =======  ==========
 
 Runs 010 to 013 took the RTL at the freeze commit; 012 and 013 are the frozen databases,
@@ -73,3 +77,14 @@ all four configurations read SIGNOFF OPEN with only the locked testbench's parti
 rows open. Its overflow is the final one of the first global route, in tracks, with the
 edges short of real tracks in parentheses. The build of record at ``c263244`` before it
 stopped at the partition's electrical check and is described in the same record.
+
+Run 026 (record "The depth-8 top's clock skew and what-if slack, and the build of
+record") lays out the top anew without the early clock gate step, with estimates from
+the extraction rules, the ECO's repeated mend and a setup margin of 25 ps, at
+``a8163d4``: the build of record, whose database is the frozen top. The build at
+``3220be4`` split the wide clock gates before the tree and took a setup margin of 30 ps;
+sign-off passed on both kits, but the project's equivalence proof of the routed top could
+not decide it, and the commit was reverted. Both builds ran from a fresh clone, with
+sign-off's slack on both kits. The partition's database is that of run 025, and its
+sign-off figures are unchanged. Overflow is given as for run 025. The trials of the
+record are timed by the router's extraction and are not rows here.
