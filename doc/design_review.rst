@@ -255,10 +255,11 @@ specification.
        release its port takes 48 edges after its last merge, each read adds
        one, and reads at every edge stop the drains.
      - medium
-     - The drain time is stated as M + 5 x ``COMBINE_DEPTH`` + 12 + R, 52
-       edges after the last merge plus one per read, and from the edge at
-       which ``st_idle`` rises at the top (interface specification, section
-       Drain time). The error counts are complete two edges later.
+     - The drain time is stated as M + max(5 x ``COMBINE_DEPTH`` + 12,
+       6 x ``COMBINE_DEPTH`` + 1) + R, 52 edges after the last merge at
+       depth 8 plus one per read, and from the edge at which ``st_idle``
+       rises at the top (interface specification, section Drain time). The
+       error counts are complete two edges later.
      - partial_rmw (every entry of bank 3 partial under reads)
    * - R3-2
      - The write-latency bound left N_lower open. Once reads have held a bank,
@@ -559,9 +560,10 @@ specification.
        none of them due before their idle time, and the last is written at
        M + 52.
      - medium
-     - The interface specification gives M + 5 x ``COMBINE_DEPTH`` + 12 +
-       R, 52 edges at depth 8, and E + 52 + R from the rise of
-       ``st_idle``. The design is unchanged.
+     - The interface specification gives M + max(5 x ``COMBINE_DEPTH`` +
+       12, 6 x ``COMBINE_DEPTH`` + 1) + R, 52 edges at depth 8, and the same
+       from the rise of ``st_idle`` at edge E. Entries that are all due at
+       M set the bound from a depth of 12 up. The design is unchanged.
      - make drain (a copy that reads at M + 50 fails in all 16 banks)
    * - R5-9
      - The depth-8 top read 59.7 ps of clock skew in sign-off (release 1.1:

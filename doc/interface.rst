@@ -391,21 +391,30 @@ by at most one edge. A bank that is read at every edge therefore never drains.
 Let M be the last edge at which a round merges into bank b. Every partial
 entry of the bank has been written by edge::
 
-    M + 5 * COMBINE_DEPTH + 12 + R  =  M + 52 + R
+    M + max(5 * COMBINE_DEPTH + 12, 6 * COMBINE_DEPTH + 1) + R  =  M + 52 + R
 
 where R is the number of reads of bank b that the partition takes after edge
-M. This holds for every drain threshold. The worst case is threshold 0 with
-seven partial entries merged at edges M - 6 to M. None of them is due before
-its idle time, so the first is due at M + 10 and the last is written seven
-read-modify-writes later. Eight partial entries that are all due at M, because
-reads have held the port until then, are written by M + 48, or by M + 49 if
-one of them was captured for its write at M and a round merged into it at the
-same edge, since it then needs a second read-modify-write.
+M; the value 52 is that of the build's depth of 8. This holds for every
+drain threshold, and the larger of two worst cases sets it. The first is
+threshold 0 with ``COMBINE_DEPTH`` - 1 partial entries merged at edges
+M - ``COMBINE_DEPTH`` + 2 to M. None of them is due before its idle time, so
+the first is due at M + 18 - ``COMBINE_DEPTH`` and written six edges later,
+and the last is written ``COMBINE_DEPTH`` - 2 read-modify-writes after it, at
+M + 5 * ``COMBINE_DEPTH`` + 12 (at depth 8, seven entries merged at M - 6 to
+M, the first due at M + 10 and the last written at M + 52). The second is
+``COMBINE_DEPTH`` partial entries that are all due at M, because reads have
+held the port until then. They are written one read-modify-write after
+another, at M + 6, M + 12 and so on to M + 6 * ``COMBINE_DEPTH`` (M + 48 at
+depth 8), or one edge later if one of them was captured for its write at M
+and a round merged into it at the same edge, since it then needs a second
+read-modify-write. The second case is the larger from a depth of 12 up.
 
 At the top, ``st_idle`` rises no earlier than edge M, and a read taken at edge
 a reaches the partition at edge a + 2. So if no store has been taken since
 ``st_idle`` rose at edge E, every partial entry of bank b has been written by
-edge E + 52 + R, with R counting the reads of bank b taken from edge E - 1 on.
+edge E + max(5 * ``COMBINE_DEPTH`` + 12, 6 * ``COMBINE_DEPTH`` + 1) + R,
+E + 52 + R at depth 8, with R counting the reads of bank b taken from edge
+E - 1 on.
 For example, five partial rows that one warp leaves in a bank, merged at
 edges M - 4 to M, are written at edges M + 18, M + 24 and so on to M + 42
 when no reads come. The first row's idle time runs out at M + 12, and from
